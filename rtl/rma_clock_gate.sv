@@ -1,0 +1,11 @@
+// ---------------------------------------------------------------------------
+// rma_clock_gate.sv : integrated clock gate
+// ---------------------------------------------------------------------------
+
+module rma_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+endmodule

@@ -1,0 +1,13 @@
+// ---------------------------------------------------------------------------
+// rma_sram_tag.sv : 128x64 tag SRAM wrapper
+// ---------------------------------------------------------------------------
+
+module rma_sram_tag (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [6:0]   address,
+  input  logic [63:0]  write_data,
+  output logic [63:0]  read_data
+);
+endmodule

@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# meaux_rma.toml : sign-off configuration, top level
+# ---------------------------------------------------------------------------
+
+include  = "signoff/meaux_rma.limits.toml"
+design   = "design.json"
+patience = 4
+
+# Divided clocks share clk_core's source
+related_clocks = [["clk_core", "clk_port", "clk_evt"]]
+
+[files]
+synth = "build/meaux_rma/synth/meaux_rma.v"
+def   = "build/meaux_rma/6_final.def"
+gds   = "build/meaux_rma/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/meaux_rma.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meaux_rma.shift.sdc"]
+
+# Phase outputs and scan, budgets of the project
+[[timing.port]]
+name      = "clk_*_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Memories and the port partition
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "rma_port"
+lef  = "build/rma_port/views/rma_port.lef"
+gds  = "build/rma_port/6_final.gds"
+lib  = { slow = "build/rma_port/views/rma_port_SS.lib", typical = "build/rma_port/views/rma_port_TT.lib", fast = "build/rma_port/views/rma_port_FF.lib" }
+
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# rma_port.toml : sign-off configuration, port partition
+# ---------------------------------------------------------------------------
+
+include  = "signoff/rma_port.limits.toml"
+design   = "designs/rma_port.json"
+patience = 2
+
+# Divided clocks share clk_core's source
+related_clocks = [["clk_core", "clk_port"]]
+
+[files]
+synth = "build/rma_port/synth/rma_port.v"
+def   = "build/rma_port/6_final.def"
+gds   = "build/rma_port/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rma_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rma_port.shift.sdc"]
+
+# Network port budgets, as at the top's pins
+[[timing.port]]
+name      = "net_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
