@@ -7,4 +7,12 @@ module rma_sync (
   input  logic d,
   output logic q
 );
+
+  logic stage;
+
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q <= stage;
+  end
+
 endmodule
