@@ -31,8 +31,57 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 
+# Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF      ?= signoff
+
+.PHONY: signoff-rma_port signoff-meaux_rma
+signoff: signoff-meaux_rma
+signoff-rma_port: route-rma_port
+	$(SIGNOFF) run signoff/rma_port.toml
+signoff-meaux_rma: signoff-rma_port route-meaux_rma
+	$(SIGNOFF) run signoff/meaux_rma.toml
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+CI_CHECKS    := lock,design,bench
+CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
+                ci-eqcheck-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "PASS $$step"; \
+	  else fail=$$((fail + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$*
+
+ci-place-rma_port: place-rma_port
+
+ci-eqcheck-rma_port: ci-place-rma_port
+	$(MAKE) --no-print-directory eqcheck-rma_port EQCHECK_NETLIST_rma_port=$(BUILD)/rma_port/3_place.v
+
+ci-early-rma_port: ci-place-rma_port
+	$(SIGNOFF) run signoff/rma_port.toml --early $(BUILD)/rma_port/3_place.def --out $(BUILD)/signoff/early-rma_port
+
+ci-early-meaux_rma: synth-meaux_rma
+	$(SIGNOFF) run signoff/meaux_rma.toml --early $(BUILD)/meaux_rma/synth/meaux_rma.v --out $(BUILD)/signoff/early-meaux_rma
+
+ci-floorplan: ci-place-rma_port
+	$(MAKE) --no-print-directory floorplan-check-rma_port floorplan-check-fault-rma_port
