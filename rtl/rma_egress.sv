@@ -1,0 +1,215 @@
+// ---------------------------------------------------------------------------
+// rma_egress.sv : network egress buffer and response flits
+// ---------------------------------------------------------------------------
+
+module rma_egress (
+  input  logic         clk_port,
+  input  logic         rst_core_n,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         link_active,
+
+  // Network link
+  output logic         net_out_valid,
+  output logic [255:0] net_out_data,
+  input  logic         net_out_credit,
+
+  // Responses
+  input  logic         response_valid,
+  input  logic [2:0]   response_kind,
+  input  logic [15:0]  response_tag,
+  input  logic [127:0] response_data,
+  input  logic [15:0]  response_source,
+  output logic [1:0]   released
+);
+
+  import rma_pkg::*;
+
+  localparam int ENTRIES = 16;
+
+  // Buffer entry kinds, one flit each
+  localparam logic [1:0] FLIT_FETCH      = 2'd0;
+  localparam logic [1:0] FLIT_GET_HEADER = 2'd1;
+  localparam logic [1:0] FLIT_GET_DATA   = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Buffer
+  // ---------------------------------------------------------------------------
+
+  // The buffer holds response beats, one per flit: a get's low beat stands for
+  // its header flit and its high beat for the data flit. The flits are built
+  // on the way out.
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [15:0]  source;
+    logic [15:0]  tag;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t                write_beat;
+  logic                 write_valid;
+  beat_t [ENTRIES-1:0]  entry_beat;
+  logic [3:0]           write_pointer;
+  logic [3:0]           send_pointer;
+  logic [3:0]           free_pointer;
+  logic [4:0]           count;
+  logic                 header_sent;
+  beat_t                head;
+  logic [127:0]         get_low;
+
+  assign write_valid = response_valid & (response_kind == RSP_FETCH
+                                         || response_kind == RSP_GET_LOW
+                                         || response_kind == RSP_GET_HIGH);
+
+  always_comb begin
+    write_beat.kind = FLIT_FETCH;
+    if (response_kind == RSP_GET_LOW) begin
+      write_beat.kind = FLIT_GET_HEADER;
+    end else if (response_kind == RSP_GET_HIGH) begin
+      write_beat.kind = FLIT_GET_DATA;
+    end
+    write_beat.source = response_source;
+    write_beat.tag = response_tag;
+    write_beat.data = response_data;
+  end
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic  write_clk;
+    beat_t stored;
+
+    rma_clock_gate u_write_gate (
+      .clk         (clk_port),
+      .enable      (write_valid & (write_pointer == 4'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored <= write_beat;
+    end
+
+    assign entry_beat[k] = stored;
+  end
+
+  assign head = entry_beat[send_pointer];
+
+  // ---------------------------------------------------------------------------
+  // Flits
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [255:0] build_flit(beat_t beat, logic [127:0] low);
+    logic [255:0] flit;
+    flit = '0;
+    if (beat.kind == FLIT_GET_DATA) begin
+      flit = {beat.data, low};
+    end else begin
+      flit[HDR_SOURCE_LSB +: 16] = beat.source;
+      flit[HDR_TAG_LSB +: 16] = beat.tag;
+      if (beat.kind == FLIT_FETCH) begin
+        flit[HDR_OPCODE_LSB +: 4] = beat.data[67:64];
+        flit[HDR_FETCH] = 1'b1;
+        flit[HDR_OPERAND_LSB +: 64] = beat.data[63:0];
+      end else begin
+        flit[HDR_OPCODE_LSB +: 4] = OP_GET;
+      end
+    end
+    return flit;
+  endfunction
+
+  // A get's data flit is built in the cycle after its header, from the high
+  // beat at the head and the low beat that was at the head one cycle before.
+  always_ff @(posedge clk_port) begin
+    get_low <= head.data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sending
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] credits;
+  logic       credit_in;
+  logic       send_single;
+  logic       send_header;
+  logic       send_data;
+  logic       pass;
+  logic       send;
+  logic       write;
+  logic [1:0] popped;
+
+  // A get leaves only with two credits and both beats present. Its header
+  // beat stays in the buffer until the data flit has left, so that a link
+  // drop between the two flits sends the whole packet again.
+  assign send_data = link_active & header_sent;
+  assign send_header = link_active & ~header_sent & (count != '0) & (head.kind == FLIT_GET_HEADER)
+                     & (credits >= 8'd2) & (count >= 5'd2);
+  assign send_single = link_active & ~header_sent & (count != '0) & (head.kind == FLIT_FETCH)
+                     & (credits != '0);
+  assign pass = link_active & ~header_sent & (count == '0) & response_valid
+              & (response_kind == RSP_FETCH) & (credits != '0);
+  assign send = send_data | send_header | send_single | pass;
+  assign write = write_valid & ~pass;
+
+  assign popped = send_data ? 2'd2 : 2'(send_single);
+  assign released = popped + 2'(pass);
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= net_out_credit;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_n || !link_active) begin
+      credits <= '0;
+    end else begin
+      credits <= credits + 8'(credit_in) - 8'(send);
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      send_pointer <= '0;
+      free_pointer <= '0;
+      count <= '0;
+      header_sent <= 1'b0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (!link_active) begin
+        send_pointer <= free_pointer;
+        header_sent <= 1'b0;
+      end else if (send_header) begin
+        send_pointer <= send_pointer + 4'd1;
+        header_sent <= 1'b1;
+      end else if (send_data || send_single) begin
+        send_pointer <= send_pointer + 4'd1;
+        header_sent <= 1'b0;
+      end
+      free_pointer <= free_pointer + 4'(popped);
+      count <= count + 5'(write) - 5'(popped);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_port or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      net_out_valid <= 1'b0;
+    end else if (!rst_n) begin
+      net_out_valid <= 1'b0;
+    end else begin
+      net_out_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    net_out_data <= build_flit(pass ? write_beat : head, get_low);
+  end
+
+endmodule
