@@ -221,6 +221,7 @@ module meaux_rma (
     .BANK (2'd0)
   ) u_bank0 (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_sync_n),
     .req_valid       (bank_req_valid[0]),
     .req_ready       (bank_req_ready[0]),
@@ -253,6 +254,7 @@ module meaux_rma (
     .BANK (2'd1)
   ) u_bank1 (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_sync_n),
     .req_valid       (bank_req_valid[1]),
     .req_ready       (bank_req_ready[1]),
@@ -285,6 +287,7 @@ module meaux_rma (
     .BANK (2'd2)
   ) u_bank2 (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_sync_n),
     .req_valid       (bank_req_valid[2]),
     .req_ready       (bank_req_ready[2]),
@@ -317,6 +320,7 @@ module meaux_rma (
     .BANK (2'd3)
   ) u_bank3 (
     .clk_core        (clk_core),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_sync_n),
     .req_valid       (bank_req_valid[3]),
     .req_ready       (bank_req_ready[3]),

@@ -10,4 +10,14 @@ module rma_sram_tag (
   input  logic [63:0]  write_data,
   output logic [63:0]  read_data
 );
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
 endmodule
