@@ -31,6 +31,29 @@ output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 # Memories and the port partition
 [[macro]]
 name = "fakeram_256x128"

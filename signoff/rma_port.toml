@@ -33,6 +33,53 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 
+# Core-side budgets of the project: the crossbar's registers sit in the top,
+# so 0.88 ns of each 1.111 ns goes to the top's wire
+[[timing.port]]
+name      = "x*"
+modes     = ["func"]
+input_ns  = [0.0, 0.88]
+output_ns = [0.0, 0.88]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "port_phase"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# rma_port.common.sdc : port partition, ports shared by both modes
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# A run that writes the partition's timing views sets timing_views, because
+# the views would count the clock pins' driver into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_port clk_ring}]
+}
+
+# ---------------------------------------------------------------------------
+# Variation
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Network link, clk_port
+# The partition's pins lie beside the top's network pins, so each budget is
+# the top's 900 ps plus 50 ps for the top's port buffer and wire.
+set network_inputs [get_ports {net_in_valid net_in_data* net_out_credit net_peer_up}]
+set network_outputs [get_ports {net_in_credit net_out_valid net_out_data* net_link_up}]
+set outside [at_mean_arrival clk_port]
+set_input_delay {*}$outside -max 950 $network_inputs
+set_input_delay {*}$outside -min 0 $network_inputs
+set_output_delay {*}$outside -max 950 $network_outputs
+set_output_delay {*}$outside -min 0 $network_outputs
+
+# Crossbar, clk_core
+# xreq leaves a flop and xrsp and xreq_credit enter one, so the partition keeps about 200 ps for
+# clock-to-output or setup and a pin buffer, and the top's wire to the crossbar's flops gets 880 ps.
+set crossbar_inputs [get_ports {xreq_credit xrsp_*}]
+set crossbar_outputs [get_ports {xreq_valid xreq_bank* xreq_last xreq_data*}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 880 $crossbar_inputs
+set_input_delay {*}$outside -min 0 $crossbar_inputs
+set_output_delay {*}$outside -max 880 $crossbar_outputs
+set_output_delay {*}$outside -min 0 $crossbar_outputs
+
+# Phase, clk_core
+# The phase comes from the clock generator at the middle of the partition row, so the top needs
+# only 500 ps and the partition keeps the rest for the phase's wide fan-out.
+set_input_delay {*}$outside -max 500 [get_ports port_phase]
+set_input_delay {*}$outside -min 0 [get_ports port_phase]
+
+# Register ring, clk_ring
+set ring_inputs [get_ports {ring_id* ring_in_*}]
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 5000 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# The reset pins are asynchronous. Each reaches its reset synchronizer and the
+# transfer-qualifying flops within one clk_core period, and has no hold check.
+set reset_inputs [get_ports {rst_core_n rst_port_n rst_ring_n}]
+set_max_delay 1111 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# rma_port.shift.sdc : port partition, scan shift mode
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# The top bypasses its dividers, so clk_port is clk_core under its own name.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_port -period 10000 [get_ports clk_port]
+
+# The tester drives clk_ring in phase with clk_core during shift, so chains
+# that pass from one to the other are timed as ordinary paths.
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+# Uncertainty
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# scan_mode high holds port_phase high at the top
+set_case_analysis 1 [get_ports port_phase]
+
+# ---------------------------------------------------------------------------
+# Ports shared with the functional mode
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] rma_port.common.sdc]
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
