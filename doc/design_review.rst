@@ -1,0 +1,103 @@
+=======================
+Meaux-RMA design review
+=======================
+
+The plan was reviewed before design work by reading it against the block
+implementation specification. A second review of the plan added three cases
+on resets, and the protocol models and the first integration added more. Each
+finding below has a failing case, a severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=review``) and cases by the bench task that drives them.
+
+1 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+No.    Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+R1     serious   Ports 0 and 1 hit one clean line in              Tag write register per bank, forwarded by set    bench ``test=review``, ``case_r1``; bank unit
+                 consecutive cycles; the second tag write erases  to younger lookups                               bench; pipeline model cover R1
+                 port 0's dirty bit, so its fence skips the line
+R2     serious   Two fetch-adds to one missing word in            Input queue keeps each entry until its hit       ``test=review``, ``case_r2``; bank unit bench;
+                 consecutive cycles fill the line twice; the      check; a miss or a put or get hit squashes and   pipeline model covers R2
+                 same behind a get that hits                      replays younger requests
+R3     serious   A get's two beats and a fetch-add's value reach  One beat per clk_port period in ``port_phase``   ``test=review``, ``case_r3``; crossbar unit
+                 one partition in three core cycles and one is    cycles; GET_HIGH follows GET_LOW                 bench
+                 overwritten
+R4     serious   Slow egress credits let one-flit atomics take    While the oldest request waits only for credits  ``test=review``, ``case_r4``; port unit bench
+                 every freed slot, so the oldest get starves      or egress space, no younger request takes them
+R5     serious   A get's write-back waits on a stalled host       FLUSH_DONE only after host memory accepted       ``test=review``, ``case_r5``; message model
+                 port while a fence's flag passes the empty walk  every write the bank queued before the walk
+                                                                  ended
+R6     minor     Latency table left out a register and counted    Wrappers add no register; buffers cut through    bench figure ``fetch_hit_port_cycles``
+                 wrapper registers                                when empty
+R7     serious   Partners lose alignment after the dividers       ``clk_port_phase`` and ``clk_evt_phase``         ``test=resets`` (core resets in mid-traffic);
+                 restart; credits hold during reset; outputs X    outputs; qualifying registers cleared at reset   four-state script
+                 at power-up                                      assertion
+R8     serious   Port reset between a put's flits makes the next  Core side passes a put only with both beats      ``test=resets`` (port reset in a put); port
+                 atomic's flit complete the put                   and drops a lone header                          unit bench
+R9     serious   A late response after two port resets            Core side counts operations in flight; the       ``test=review``, ``case_r9``; port unit bench
+                 decrements a reused entry's count                network side stays in reset until it is zero
+R10    serious   Random tag SRAM contents at power-up are hit or  Tag clear of 128 rows after every core reset     ``test=resets`` (access after core reset);
+                 evicted                                                                                           gate-level runs from random and all-ones
+                                                                                                                   starts; four-state script
+R11    serious   Event reset loses records held in the pin-side   Queue frees an entry only on acceptance at the   ``test=review``, ``case_r11``; event port
+                 registers                                        pins and resends after release                   unit bench
+R12    serious   Scan flops (0.36 um2) do not fit an 84 um        Partition sized from the scan netlist            synthesis counts in ``runs/``; floorplan
+                 partition at 58%                                                                                  check (utilization)
+R13    serious   SRAMs, flops and hold buffers fill 53% of a      Outline of 440 by 220 um or more, sized from     floorplan check (utilization)
+                 400 by 200 um top                                synthesis with hold buffers
+R14    minor     In shift mode the clk_core branch keeps the      Balancing mux driven by ``scan_mode`` skips the  crossing report in both modes
+                 matching buffer                                  buffer
+=====  ========  ===============================================  ===============================================  ==============================================
+
+2 Findings of the second review
+===============================
+
+The second review found three cases in the reset rules, which are listed
+below.
+
+=====  ========  ===============================================  ===============================================  ============================================
+No.    Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  ============================================
+R15    serious   After a core reset alone, host memory still      ``host_restart`` and ``host_restart_ack``        ``test=resets`` (core reset while host
+                 owes a read, and its data is taken as the        handshake; no host request until host memory     memory owes a read, with stale responses
+                 answer to the next read                          has discarded what it owed                       held back by the host model)
+R16    serious   After a port reset alone, the transport block    ``netN_link_up`` and ``netN_peer_up``; both      ``test=resets`` (port reset with the partner
+                 keeps stale credits and a half-sent put, so      sides clear credits and partial packets while    holding credits in the middle of a put)
+                 flits are lost or misframed                      the link is down
+R17    serious   An asynchronous port or event reset reaches the  ``rst_port_n`` and ``rst_evt_n`` are             ``test=sweep`` (assertion and release swept
+                 core side's counters and the divided side's      synchronized to clk_core and applied at a        over a clk_core period)
+                 registers in different core cycles               divided edge
+=====  ========  ===============================================  ===============================================  ============================================
+
+3 Findings of the models and the integration
+============================================
+
+The protocol models (``models.rst``) and the first integration found the
+cases below.
+
+=====  ========  ===============================================  ===============================================  =============================================
+No.    Severity  Failing case                                     Fix                                              Covered by
+=====  ========  ===============================================  ===============================================  =============================================
+R18    serious   Three fetch-adds in consecutive cycles (line A,  The tag read waits while the request in the      pipeline model (no directed RTL case yet)
+                 line D of another set, line A) lose a pending    hit check is to another set
+                 tag row and its dirty bit
+R19    serious   A read that takes its half from the write        A forwarded read does not read the SRAM          pipeline model (no directed RTL case yet)
+                 register also reads the SRAM, and the pending
+                 write is lost
+R20    serious   A result register that forwards only the word    The result register holds and forwards the       pipeline model (no directed RTL case yet)
+                 loses an update to the other word of its half    whole 128-bit half
+R21    serious   A get to a missing line, then a fetch-add that   A bank takes no request while a get or put is    message model (``make -C model open`` keeps
+                 hits another line of the bank, sends the         in progress                                      the plan's fault); bank unit bench
+                 fetch-add's value first
+R22    serious   A zero-delay simulation gives a divided-clock    A core register read by a divided domain         ``test=basic`` and every other run on RTL and
+                 flop the new value of a core register that       changes only at core edges that are not          netlists
+                 changes at the same edge, so credits are lost    divided edges
+R23    minor     The top synthesized to 60,567 cells against the  Clock gates on wide registers, two-entry bank    synthesis counts in ``runs/``
+                 bar of 57,000                                    queue, write registers as the line buffer
+R24    minor     A response flit sent in the cycle that the link  None: the partner was reset and has forgotten    port unit bench (link drop)
+                 drops is discarded by the partner                its requests
+=====  ========  ===============================================  ===============================================  =============================================
