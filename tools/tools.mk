@@ -7,6 +7,10 @@ LAYPNR       ?= laypnr
 POPPY        ?= poppy
 EQCHECK      ?= eqcheck
 
+# Simulator command of the own checks, and its options for netlists
+SIMULATE        ?= $(POPPY) sim --threads 1
+NETLIST_OPTIONS ?= -nospecify
+
 # ---------------------------------------------------------------------------
 # Liberty, slow corner
 # ---------------------------------------------------------------------------
