@@ -30,6 +30,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/own_checks.mk
 
 # Protocol models, outside CI
 model:

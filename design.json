@@ -15,6 +15,11 @@
     "rtl/rma_port.sv",
     "rtl/rma_sram_data.sv",
     "rtl/rma_sram_tag.sv",
+    "rtl/rma_bank_alu.sv",
+    "rtl/rma_bank_data.sv",
+    "rtl/rma_bank_lru.sv",
+    "rtl/rma_bank_queue.sv",
+    "rtl/rma_bank_response.sv",
     "rtl/rma_bank.sv",
     "rtl/rma_crossbar.sv",
     "rtl/rma_host_port.sv",
@@ -24,28 +29,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_port_n", "active": "low", "sync": false},
-    {"port": "rst_evt_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_port_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_evt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "meaux_rma_tb",
-    "files": ["tb/rma_ref_model.sv", "tb/meaux_rma_tb.sv"],
+    "files": [
+      "tb/rma_ref_model.sv",
+      "tb/rma_host_memory.sv",
+      "tb/rma_transport_partner.sv",
+      "tb/rma_event_consumer.sv",
+      "tb/rma_ring_master.sv",
+      "tb/meaux_rma_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rma_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/meaux_rma.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/meaux_rma.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
