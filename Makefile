@@ -48,9 +48,9 @@ SIGNOFF      ?= signoff
 
 .PHONY: signoff-rma_port signoff-meaux_rma
 signoff: signoff-meaux_rma
-signoff-rma_port: route-rma_port
+signoff-rma_port: $(BUILD)/rma_port/6_final.gds views
 	$(SIGNOFF) run signoff/rma_port.toml
-signoff-meaux_rma: signoff-rma_port route-meaux_rma
+signoff-meaux_rma: signoff-rma_port $(BUILD)/meaux_rma/6_final.gds
 	$(SIGNOFF) run signoff/meaux_rma.toml
 
 # ---------------------------------------------------------------------------
@@ -73,7 +73,7 @@ ci:
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$*
 
-ci-place-rma_port: place-rma_port
+ci-place-rma_port: $(BUILD)/rma_port/3_place.odb
 
 ci-eqcheck-rma_port: ci-place-rma_port
 	$(MAKE) --no-print-directory eqcheck-rma_port EQCHECK_NETLIST_rma_port=$(BUILD)/rma_port/3_place.v

@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : top level sizes, layers and settings
+# ---------------------------------------------------------------------------
+
+# Kit and macros
+set vt_flavors   {R L SL}
+set corner       SS
+set site_name    asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set data_sram    fakeram_256x128
+set tag_sram     fakeram7_128x64
+set partition    rma_port
+set macro_lefs   [list $platform/lef/$data_sram.lef $platform/lef/$tag_sram.lef $::env(PARTITION_LEF)]
+set macro_libs   [list $platform/lib/NLDM/$data_sram.lib $platform/lib/NLDM/$tag_sram.lib \
+                    $::env(PARTITION_VIEWS)/${partition}_@corner.lib]
+
+# Repairs take no SLVT cell, to stay clear of the 25% share.
+set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
+
+# Outline
+# The lower half holds the partition row and the crossbar strip above it,
+# and the event-queue block takes the upper right quarter. The strip is
+# wider than its least 14 um: at 15 um the detailed route left thousands of
+# markers there, where more nets crossed than it had tracks.
+# Hold buffers: one for a tenth of the scan flops, for shift paths, and
+# five for each SRAM input, which needs 50 ps of hold at every corner.
+set utilization        0.52
+set hold_buffer        BUFx2_ASAP7_75t_R
+set hold_buffer_share  0.10
+set sram_hold_buffers  5
+set core_margin        1.08
+set partition_channel  8.0
+set crossbar_strip     20.0
+set host_strip_least   10.0
+set tap_distance       25
+
+# Macros
+# Bank columns stand against the top edge: two data SRAMs with their pins
+# facing the bank's logic channel, and the tag SRAM at the column's foot.
+# The event port takes a strip between the last column and the notch.
+set bank_index         {u_bank([0-9]+)}
+set bank_channel       12.0
+set column_gap         4.0
+set event_strip        24.0
+set tag_gap            4.0
+set macro_halo         2.0
+
+# Layers
+set signal_layers      {M2 M7}
+set pin_layer_across   M5
+set pin_layer_along    M4
+set supply_pin_layer   M7
+
+# Power grid
+# The SRAMs' M4 rails take vias from the M5 straps that cross them, and the
+# partitions' M5 pins from the M6 straps.
+set rail_width         0.018
+set m5_strap           {0.12 0.072 5.4 2.7}
+set m6_strap           {0.288 0.096 5.4 2.7}
+set m7_strap           {0.544 0.128 10.8 5.4}
+set m6_m7_cut_pitch    {0.08 0.08}
+
+# Pins
+# Left rows span fractions of the left edge, all above the partition row,
+# whose side strip holds no cell. Network pins stand under the partition
+# pins that they feed. The event port's pins keep within a span in um of
+# the notch's inner corner, which draws its logic there.
+set left_pin_rows {
+  0.45 0.49 {scan_en scan_mode scan_in* scan_out* rst_* clk_ring ring_*}
+  0.50 0.99 {host_req_* host_restart* host_rsp_*}
+}
+set network_ports      {net[0-9]_*}
+set channel_ports      {clk_port_phase}
+set notch_side_ports   {clk_core clk_evt_phase evt_valid evt_ready}
+set notch_side_pitch   1.0
+set notch_bottom_ports {evt_data*}
+set notch_bottom_span  32.0
+
+# Clock generator under the notch's inner corner
+set clock_gen_cells    *u_clock_gen*
+set clock_gen_box      {16.0 8.0}
+
+# Scan
+set scan_chains     8
+set scan_enable     scan_en
+set scan_exit       u_port0
+set lockup_flavor   R
+
+# The ring clock is asynchronous, and only its crossings with clk_core are
+# bounded in the constraints, so its flops sit between two runs of clk_core.
+set scan_clock_order {clk_core clk_ring clk_core clk_evt clk_port}
+set scan_bin        2.16
+set scan_keep {
+  *u_clock_gen*  "clock generator: dividers, phases and their start"
+}
+
+# Placement
+# At 0.62 the global route overflowed on 4,000 gcell edges around partition
+# 0's top edge and in the first bank channel, where the partition leaves
+# only M6 and M7 to the wires that pass over it; 0.45 left 9 edges, for the
+# same setup slack.
+set place_density   0.45
+
+# Clock trees
+# The trunks to the partitions run three stages, from the clock
+# generator to either half of the row and on to each partition.
+set clock_layers        {M6 M7}
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_cluster_size  20
+set clock_tree_skew     25
+set clock_mux_cells     u_clock_gen.*.u_cell
+set evt_mux_cell        u_clock_gen.u_evt_mux.u_cell
+set trunk_stages        {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set trunk_clearance     2.5
+set branch_buffer       BUFx4_ASAP7_75t_L
+set delay_buffer        BUFx4_ASAP7_75t_L
+
+# Timing repair
+# The network inputs reach no register of the top, so their budgets count
+# from clk_port's ideal edge, and hold into the partitions' network pins
+# misses by about 270 ps at SS. These pins stay out of hold repair until
+# those budgets are settled.
+set timing_corners      {SS FF}
+set hold_margin         5
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_repair_skip {
+  u_port*/net_in_*        "network input budgets count from the ideal clk_port edge"
+  u_port*/net_out_credit  "network input budgets count from the ideal clk_port edge"
+  u_port*/net_peer_up     "network input budgets count from the ideal clk_port edge"
+}
+set setup_margin        0
+set eco_rounds          1
+
+# Routing
+# The platform's capacity adjustment of 0.25 left 20,646 markers after
+# detailed routing in a trial, against 7,192 without it. Repairs on global
+# routes are left to the ECO stage's round on extracted wires: on global
+# routes the repair of slew and load also buffered every net over the
+# partitions against crosstalk, which no limit asks for (47,763 buffers,
+# and setup fell from -674 to -1,814 ps), and hold repair on the estimated
+# clock arrivals added 25,000 buffers.
+set route_iterations    100
+set route_adjustment    0
+set route_repairs       {}
+
+# Finish
+set fill_cells          {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                         FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# Picture: width in pixels, units coloured in the order of the data flow
+set picture_width   900
+set picture_groups {*u_host_port* *u_crossbar* *u_bank* *u_event_port* *u_clock_gen*}

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# place.tcl : global and detailed placement with scan chains
+# ---------------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach file [lsort [glob $flow_dir/lib/*.tcl]] {
+  source $file
+}
+source $flow_dir/$design/setup.tcl
+set report_dir $build_dir/place
+file mkdir $report_dir
+
+open_stage 2_floorplan
+set_thread_count $threads
+set_dont_use $dont_use
+set_routing 0
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+stitch_scan_chains $scan_chains $scan_exit $scan_clock_order $lockup_flavor $scan_bin $report_dir/scan_chains.rpt
+global_connect
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup at the slow corner with ideal clocks, so that the tree starts from
+# paths that meet
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Supply nets joined from rails to pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Reports
+estimate_parasitics -placement
+report_path_groups $report_dir/path_groups.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $report_dir/setup_paths.rpt
+report_cell_flavors $report_dir/flavors.rpt
+report_design_area
+save_stage 3_place

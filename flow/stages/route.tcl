@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------------------
+# route.tcl : global route, repair on its wires, detailed route
+# ---------------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach file [lsort [glob $flow_dir/lib/*.tcl]] {
+  source $file
+}
+source $flow_dir/$design/setup.tcl
+set report_dir $build_dir/route
+file mkdir $report_dir
+
+open_stage 4_cts $timing_corners
+set_thread_count $threads
+set_dont_use $dont_use
+set_routing
+
+# Global route
+# Overflow is reported rather than fatal: the detailed route and its check
+# decide.
+file delete -force $report_dir/congestion.rpt
+global_route -allow_congestion -congestion_iterations $route_iterations \
+  -congestion_report_file $report_dir/congestion.rpt
+report_overflow $report_dir/congestion.rpt $report_dir/overflow.rpt
+estimate_parasitics -global_routing
+report_corner_slacks $report_dir/slacks_global.rpt $timing_corners
+
+# Repair on global routes
+if {[llength $route_repairs] > 0} {
+  global_route -start_incremental
+  if {"design" in $route_repairs} {
+    repair_design
+  }
+  if {"setup" in $route_repairs} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {"hold" in $route_repairs} {
+    repair_hold
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corner_slacks $report_dir/slacks_repaired.rpt $timing_corners
+}
+
+# Detailed route
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
+puts "antenna check: $antenna_faults nets"
+
+report_design_area
+save_stage 5_route
