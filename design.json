@@ -76,14 +76,23 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=review",
+      "+test=resets",
+      "+test=sweep",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rma_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "rma_port"
   ],
   "platform": "asap7",
   "flow": {

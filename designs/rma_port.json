@@ -77,7 +77,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=review",
+      "+test=resets",
+      "+test=sweep",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -197,7 +197,15 @@ module rma_event_port (
     end else begin
       accept_count <= send_index;
     end
-    evt_data <= queue[send_index[2:0]];
+  end
+
+  // Only a published entry is loaded, because an unpublished one may be
+  // written at this very edge and would then differ between a zero-delay
+  // simulation and silicon.
+  always_ff @(posedge clk_evt) begin
+    if (available) begin
+      evt_data <= queue[send_index[2:0]];
+    end
   end
 
   // ---------------------------------------------------------------------------

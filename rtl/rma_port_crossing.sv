@@ -50,6 +50,7 @@ module rma_port_crossing (
 
   logic [1:0] phase_delay;
   logic       phase;
+  logic       launch;
   logic       port_pin_n;
 
   // port_phase repeats every two cycles in functional mode and stays high in
@@ -64,6 +65,12 @@ module rma_port_crossing (
   end
 
   assign phase = phase_delay[1];
+
+  // Core registers read by the clk_port side load only at the end of a launch
+  // cycle, the one after a phase cycle. A zero-delay simulation shows a
+  // register loaded at a clk_port edge to that edge's flops with its new
+  // value, where silicon shows the old one. Launch is high in shift mode.
+  assign launch = phase_delay[0];
 
   rma_sync u_port_reset_sync (
     .clk (clk_core),
@@ -171,29 +178,38 @@ module rma_port_crossing (
   // Credits
   // ---------------------------------------------------------------------------
 
-  logic [1:0] credit_hold;
+  logic [1:0] credit_count;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       credit_in <= 1'b0;
       credits_home <= 3'd4;
-      credit_hold <= '0;
     end else begin
       credit_in <= xreq_credit;
       credits_home <= credits_home - 3'(send) + 3'(credit_in);
-      credit_hold <= phase ? 2'd0 : credit_hold + 2'(credit_in);
     end
   end
 
-  // Sampled at the clk_port edge that ends the phase cycle. credit_hold holds
-  // the credits of the cycle before, and credit_in those of the phase cycle.
-  assign credit_return = 3'(credit_hold) + 3'(credit_in);
+  // Credit pulses are taken from the crossbar's register directly, because
+  // one more register in the loop would cost the put stream a token. Pulses
+  // that arrive while the network side is in reset are dropped, as its reset
+  // restores the tokens.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit_count <= '0;
+      credit_return <= '0;
+    end else if (launch) begin
+      credit_count <= '0;
+      credit_return <= network_rst_n ? 3'(credit_count) + 3'(xreq_credit) : 3'd0;
+    end else begin
+      credit_count <= credit_count + 2'(xreq_credit);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Responses
   // ---------------------------------------------------------------------------
 
-  logic         core_response_valid;
   logic         core_response_new;
   logic [2:0]   core_response_kind;
   logic [6:0]   core_response_entry;
@@ -202,21 +218,18 @@ module rma_port_crossing (
   logic         response_clk;
   logic         response_ack;
 
+  // Input register, loaded at the end of the phase cycle that carries a beat
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      core_response_valid <= 1'b0;
       core_response_new <= 1'b0;
     end else begin
       core_response_new <= phase & xrsp_valid;
-      if (phase) begin
-        core_response_valid <= xrsp_valid;
-      end
     end
   end
 
   rma_clock_gate u_response_gate (
     .clk         (clk_core),
-    .enable      (phase),
+    .enable      (phase & xrsp_valid),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -233,20 +246,50 @@ module rma_port_crossing (
                                              || core_response_kind == RSP_GET_HIGH
                                              || core_response_kind == RSP_FLUSH_DONE);
 
+  // Crossing register, loaded at the launch edge after the input register
+  logic         cross_valid;
+  logic [2:0]   cross_kind;
+  logic [6:0]   cross_entry;
+  logic [15:0]  cross_tag;
+  logic [127:0] cross_data;
+  logic         cross_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cross_valid <= 1'b0;
+    end else if (launch) begin
+      cross_valid <= core_response_new & network_rst_n;
+    end
+  end
+
+  rma_clock_gate u_cross_gate (
+    .clk         (clk_core),
+    .enable      (launch & core_response_new),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    cross_kind <= core_response_kind;
+    cross_entry <= core_response_entry;
+    cross_tag <= core_response_tag;
+    cross_data <= core_response_data;
+  end
+
   // Port side
   always_ff @(posedge clk_port) begin
     if (!network_rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= core_response_valid;
+      response_valid <= cross_valid;
     end
   end
 
   always_ff @(posedge clk_port) begin
-    response_kind <= core_response_kind;
-    response_entry <= core_response_entry;
-    response_tag <= core_response_tag;
-    response_data <= core_response_data;
+    response_kind <= cross_kind;
+    response_entry <= cross_entry;
+    response_tag <= cross_tag;
+    response_data <= cross_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -264,14 +307,13 @@ module rma_port_crossing (
   end
 
   // The network side leaves reset only when nothing of it is left on the
-  // core side, so that no late response reaches a reused source entry. The
-  // register changes only at phase edges and is seen on the next clk_port edge.
+  // core side, so that no late response reaches a reused source entry.
   assign quiet = (in_flight == '0) & (credits_home == 3'd4) & (queue_count == '0) & ~capture;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       network_rst_n <= 1'b0;
-    end else if (phase) begin
+    end else if (launch) begin
       network_rst_n <= port_pin_n & (network_rst_n | quiet);
     end
   end

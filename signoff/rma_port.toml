@@ -86,3 +86,30 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Lockup latches and an unused mode pin
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain and at each chain end"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition has no clock mux; the pin keeps the scan interface equal at both levels"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_port_n", "rst_ring_n"]
+reason = "reset pins, asynchronous to every clock, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.snapshot_request", "u_ring_node.snapshot_ack"]
+reason = "request and acknowledge of the status snapshot between clk_core and clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.snapshot"]
+reason = "status snapshot, held while its request crosses and loaded into the ring side on the synchronized request"

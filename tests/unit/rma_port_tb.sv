@@ -15,12 +15,13 @@ module rma_port_tb;
   // ---------------------------------------------------------------------------
 
   logic       clk_core    = 1'b0;
-  logic       clk_port    = 1'b0;
+  logic       clk_port;
   logic       clk_ring    = 1'b0;
   logic       rst_core_n  = 1'b0;
   logic       rst_port_n  = 1'b0;
   logic       rst_ring_n  = 1'b0;
   logic       port_phase  = 1'b0;
+  logic       port_level  = 1'b0;
   logic [1:0] gen_sync    = '0;
   logic       gen_running = 1'b0;
 
@@ -38,17 +39,27 @@ module rma_port_tb;
     end
   end
 
-  // Both clocks change in one process, without a delta between them, as the
-  // balanced trees deliver them.
+  // clk_port comes from a divider flop, as in the top, so that it rises one
+  // delta after clk_core and a core register that changes at that edge is
+  // seen new by the clk_port side. port_level is the bench's copy of the
+  // divider, updated at the clk_core edge before any process samples it.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clk_port <= 1'b0;
+    end else if (gen_running) begin
+      clk_port <= ~clk_port;
+    end
+  end
+
   always begin
     #1.0;
     clk_core = 1'b1;
     if (gen_running) begin
-      clk_port = ~clk_port;
+      port_level = ~port_level;
     end
-    port_phase <= gen_sync[1] & ~clk_port;
+    port_phase <= gen_sync[1] & ~port_level;
     core_cycle++;
-    if (clk_port) begin
+    if (port_level) begin
       port_cycle++;
     end
     #1.0;
@@ -56,7 +67,7 @@ module rma_port_tb;
   end
 
   always @(negedge rst_core_n) begin
-    clk_port = 1'b0;
+    port_level = 1'b0;
     port_phase <= 1'b0;
   end
 
@@ -64,7 +75,7 @@ module rma_port_tb;
 
   // The coming clk_core cycle ends on a clk_port edge
   function automatic bit next_phase();
-    return gen_sync[1] && !clk_port;
+    return gen_sync[1] && !port_level;
   endfunction
 
   // ---------------------------------------------------------------------------
