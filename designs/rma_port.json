@@ -81,9 +81,10 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=3 +stress",
       "+test=review",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=sweep",
       "+test=ring"
     ]

@@ -286,7 +286,6 @@ module meaux_rma_tb;
   localparam int REGION_FLAG    = 4;
   localparam int REGION_SCRATCH = 5;
   localparam int REGION_DIRECT  = 6;
-  localparam int REGION_WORK    = 7;
   localparam int ERROR_LIMIT    = 30;
 
   rma_ref_model model;
@@ -304,7 +303,6 @@ module meaux_rma_tb;
   // Partner mirrors, refreshed at every falling edge
   bit      link_state   [4] = '{0, 0, 0, 0};
   int      down_count   [4] = '{0, 0, 0, 0};
-  realtime link_time    [4] = '{0, 0, 0, 0};
   int      port_edges   [4] = '{0, 0, 0, 0};
   int      port_sent    [4] = '{0, 0, 0, 0};
   bit      port_window  [4] = '{0, 0, 0, 0};
@@ -437,7 +435,6 @@ module meaux_rma_tb;
     previous_downs   = down_count[port];
     link_state[port] = link;
     down_count[port] = downs;
-    link_time[port]  = up_time;
     port_edges[port] = edges;
     port_sent[port]  = sent;
     if (port_window[port] && link && up_time > port_release_time && rst_port_n)
@@ -1184,6 +1181,8 @@ module meaux_rma_tb;
     #0.1;
     rst_core_n = 0;
     core_resets++;
+    if (verbose)
+      $display("%t core reset", $realtime);
     for (int p = 0; p < 4; p++)
       `ON_PARTNER(p, clear_queue())
     model.core_reset_begin();
@@ -1194,6 +1193,8 @@ module meaux_rma_tb;
     wait_cycles(hold_cycles);
     @(negedge clk_core);
     rst_core_n = 1;
+    if (verbose)
+      $display("%t core reset released", $realtime);
   endtask
 
   task automatic port_reset(input int hold_port_cycles, input real assert_offset,
@@ -1813,8 +1814,11 @@ module meaux_rma_tb;
     flush_all("workload");
   endtask
 
+  // With +stress: one or two sets per bank, slow partners and link drops
   task automatic test_random();
-    watchdog_ns = 400000;
+    bit stress;
+    stress      = $test$plusargs("stress");
+    watchdog_ns = 600000;
     bring_up();
     setup_shared();
     for (int phase = 0; phase < 3; phase++) begin
@@ -1837,7 +1841,19 @@ module meaux_rma_tb;
         `ON_PARTNER(p, egress_capacity = $urandom_range(2, 16))
         `ON_PARTNER(p, put_gap = $urandom_range(3))
       end
-      if (seed % 2 == 0)
+      if (stress) begin
+        gen_set_span       = 1 + phase % 2;
+        gen_shared_percent = 12;
+        gen_fence_percent  = 8;
+        gen_flag_percent   = 6;
+        set_host($urandom_range(15, 40), $urandom_range(20, 60), $urandom_range(80, 150));
+        u_events.ready_percent = $urandom_range(10, 40);
+        for (int p = 0; p < 4; p++) begin
+          `ON_PARTNER(p, credit_mode = 1 + $urandom_range(1))
+          `ON_PARTNER(p, egress_capacity = $urandom_range(2, 3))
+        end
+      end
+      if (seed % 2 == 0 || stress)
         fork
           begin
             for (int k = 0; k < 3; k++) begin
@@ -1848,7 +1864,7 @@ module meaux_rma_tb;
             end
           end
         join_none
-      traffic_all(250);
+      traffic_all(stress ? 200 : 250);
     end
     set_partners(100, 0, 50, 0);
     flush_all("random");
@@ -2144,7 +2160,12 @@ module meaux_rma_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period);
+
+    // The ring clock drifts against clk_core, by a seed-dependent amount within 1%
+    ring_period = 10.0 * (1.0 + 0.001 * ((seed - 1) % 9));
+    $display("test %s seed %0d clk_core %0.3f ns clk_ring %0.3f ns", test_name, seed, core_period,
+             ring_period);
+
     case (test_name)
       "basic":    test_basic();
       "workload": test_workload();

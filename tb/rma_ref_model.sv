@@ -440,10 +440,11 @@ package rma_ref_model_pkg;
           mark_uncertain(id, down_count[request[id].port]);
     endfunction
 
-    // Every operation in flight is lost, and host memory is the truth
+    // Every operation in flight is lost with its queued records, and host
+    // memory is the truth
     function void core_reset_begin();
       for (int id = 0; id < request.size(); id++)
-        if ((state[id] == CERTAIN || state[id] == UNCERTAIN) && !finished(id))
+        if (state[id] == CERTAIN || state[id] == UNCERTAIN)
           set_state(id, VOID);
       response_order.delete();
       record_order.delete();
@@ -602,10 +603,12 @@ package rma_ref_model_pkg;
         return;
       end
 
+      // The port stops at once when the link drops, so a discarded get
+      // header need not be followed by its data
       opcode = flit[3:0];
       source = flit[23:8];
       tag    = flit[39:24];
-      if (opcode == OP_GET)
+      if (opcode == OP_GET && !discarded)
         data_next[port] = 1;
       key = (port << 16) | int'(tag);
 
@@ -615,7 +618,7 @@ package rma_ref_model_pkg;
         return;
       end
       id = tag_map[key];
-      if (opcode == OP_GET)
+      if (opcode == OP_GET && !discarded)
         await_data[port] = id;
 
       if (discarded) begin
