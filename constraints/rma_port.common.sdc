@@ -42,12 +42,12 @@ set_output_delay {*}$outside -max 950 $network_outputs
 set_output_delay {*}$outside -min 0 $network_outputs
 
 # Crossbar, clk_core
-# xreq leaves a flop and xrsp and xreq_credit enter one, so the partition keeps about 200 ps for
-# clock-to-output or setup and a pin buffer, and the top's wire to the crossbar's flops gets 880 ps.
+# xreq leaves a flop, so the partition keeps about 200 ps for clock-to-output and a pin buffer.
+# xrsp_valid also enables the response register's clock gate, so inputs keep about 330 ps.
 set crossbar_inputs [get_ports {xreq_credit xrsp_*}]
 set crossbar_outputs [get_ports {xreq_valid xreq_bank* xreq_last xreq_data*}]
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 880 $crossbar_inputs
+set_input_delay {*}$outside -max 780 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
 set_output_delay {*}$outside -max 880 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs

@@ -40,3 +40,13 @@ set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# ---------------------------------------------------------------------------
+# Ring synchronizers
+# ---------------------------------------------------------------------------
+
+# The ring's snapshot handshake crosses between clk_core and clk_ring. In shift
+# every flop takes its scan input, so the data pins of these first stages take
+# nothing from the other clock, and their hold is not checked here; the scan
+# path into them keeps its own check.
+set_false_path -hold -to [get_pins {u_ring_node.u_request_sync.stage*/D u_ring_node.u_ack_sync.stage*/D}]

@@ -34,11 +34,11 @@ load_ff   = 4
 
 
 # Core-side budgets of the project: the crossbar's registers sit in the top,
-# so 0.88 ns of each 1.111 ns goes to the top's wire
+# so most of each 1.111 ns goes to the top's wire
 [[timing.port]]
 name      = "x*"
 modes     = ["func"]
-input_ns  = [0.0, 0.88]
+input_ns  = [0.0, 0.78]
 output_ns = [0.0, 0.88]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
@@ -86,6 +86,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/fakeram7_128x64.sv"]
 
 # Lockup latches and an unused mode pin
 [[allow]]
