@@ -68,7 +68,7 @@ proc drc_markers {file_name} {
 # Cells move only where a repair put or resized them; the wires of the
 # nets that changed are routed again.
 proc eco_round {report_dir corners round} {
-  global setup_margin
+  global setup_margin eco_repairs
 
   lassign [corner_slacks max [lindex $corners 0]] setup_worst
   set hold_worst 1e30
@@ -84,11 +84,38 @@ proc eco_round {report_dir corners round} {
     return 0
   }
 
+  # Cells that the repairs leave as they are stay where their wires are:
+  # only new and resized cells are legalized.
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold
+  if {"design" in $eco_repairs} {
+    repair_design
+  }
+  if {"setup" in $eco_repairs} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {"hold" in $eco_repairs} {
+    repair_hold
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   global_route -end_incremental
   # A route that stopped short of zero markers leaves the router counting
   # alone on the same layout; a seed of the round's own lets it work again.

@@ -45,8 +45,9 @@ proc ports_in_order {patterns} {
 # Pin row along one edge
 # The side names the direction in which wires leave the pin into the die,
 # as for an outer edge of that name: the lower edge of the notch counts as
-# a top edge, and its left edge as a right edge.
-proc place_pin_row {names side edge from to layer_name} {
+# a top edge, and its left edge as a right edge. An inset in um keeps the
+# pins off the edge.
+proc place_pin_row {names side edge from to layer_name {inset 0.0}} {
   set count [llength $names]
   if {$count == 0} {
     return
@@ -69,6 +70,11 @@ proc place_pin_row {names side edge from to layer_name} {
   set origin [lindex $tracks 0]
   set step [expr {[lindex $tracks 1] - $origin}]
 
+  if {$side in {bottom left}} {
+    set edge [expr {$edge + $inset}]
+  } else {
+    set edge [expr {$edge - $inset}]
+  }
   set index 0
   foreach name $names {
     set along [to_dbu [expr {$from + ($index + 0.5) * $pitch}]]

@@ -190,9 +190,9 @@ place_pin_row [ports_in_order $channel_ports] bottom 0.0 $channel_from $channel_
 # Event port on the notch, clk_core nearest its inner corner
 set side_ports [ports_in_order $notch_side_ports]
 place_pin_row $side_ports right $notch_x [expr {$notch_y + $core_margin}] \
-  [expr {$notch_y + $core_margin + [llength $side_ports] * $notch_side_pitch}] $pin_layer_along
+  [expr {$notch_y + $core_margin + [llength $side_ports] * $notch_side_pitch}] $pin_layer_along $notch_pin_inset
 place_pin_row [ports_in_order $notch_bottom_ports] top $notch_y [expr {$notch_x + $core_margin}] \
-  [expr {$notch_x + $core_margin + $notch_bottom_span}] $pin_layer_across
+  [expr {$notch_x + $core_margin + $notch_bottom_span}] $pin_layer_across $notch_pin_inset
 check_all_pins_placed
 
 # ---------------------------------------------------------------------------

@@ -20,8 +20,10 @@ set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 # Outline
 # The lower half holds the partition row and the crossbar strip above it,
 # and the event-queue block takes the upper right quarter. The strip is
-# wider than its least 14 um: at 15 um the detailed route left thousands of
-# markers there, where more nets crossed than it had tracks.
+# wider than its least 14 um, because the crossbar's wires to partitions 2
+# and 3 pass through it: at 15 um the detailed route left 4,102 markers,
+# most where more nets crossed the strip than it had tracks, and at 20 um
+# it left 1,072, most under the notch's inner corner.
 # Hold buffers: one for a tenth of the scan flops, for shift paths, and
 # five for each SRAM input, which needs 50 ps of hold at every corner.
 set utilization        0.52
@@ -30,7 +32,7 @@ set hold_buffer_share  0.10
 set sram_hold_buffers  5
 set core_margin        1.08
 set partition_channel  8.0
-set crossbar_strip     20.0
+set crossbar_strip     26.0
 set host_strip_least   10.0
 set tap_distance       25
 
@@ -76,6 +78,11 @@ set notch_side_pitch   1.0
 set notch_bottom_ports {evt_data*}
 set notch_bottom_span  32.0
 
+# The router takes the notch for an obstruction, so pins that touch its
+# edges break end-of-line spacing and short to it (264 markers); they stand
+# 0.1 um inside the die.
+set notch_pin_inset    0.1
+
 # Clock generator under the notch's inner corner
 set clock_gen_cells    *u_clock_gen*
 set clock_gen_box      {16.0 8.0}
@@ -99,7 +106,13 @@ set scan_keep {
 # 0's top edge and in the first bank channel, where the partition leaves
 # only M6 and M7 to the wires that pass over it; 0.45 left 9 edges, for the
 # same setup slack.
-set place_density   0.45
+set place_density         0.45
+
+# scan_en and scan_mode keep their loads unbuffered, with slews up to
+# 860 ps in the functional mode: with their buffer trees, the detailed
+# route left 15,132 markers in the strip under the notch, against none
+# without.
+set place_repair_options  {}
 
 # Clock trees
 # The trunks to the partitions run three stages, from the clock
@@ -131,15 +144,17 @@ set hold_repair_skip {
 }
 set setup_margin        0
 set eco_rounds          1
+set eco_repairs         {hold}
 
 # Routing
 # The platform's capacity adjustment of 0.25 left 20,646 markers after
 # detailed routing in a trial, against 7,192 without it. Repairs on global
-# routes are left to the ECO stage's round on extracted wires: on global
-# routes the repair of slew and load also buffered every net over the
-# partitions against crosstalk, which no limit asks for (47,763 buffers,
-# and setup fell from -674 to -1,814 ps), and hold repair on the estimated
-# clock arrivals added 25,000 buffers.
+# routes are left out: the repair of slew and load also buffered every net
+# over the partitions against crosstalk, which no limit asks for (47,763
+# buffers, and setup fell from -674 to -1,814 ps), and hold repair on the
+# estimated clock arrivals added 25,000 buffers. The ECO round on
+# extracted wires repairs hold alone, since setup and slew repair there
+# resized so many cells that the router could not route their nets again.
 set route_iterations    100
 set route_adjustment    0
 set route_repairs       {}

@@ -59,7 +59,8 @@ set scan_bin        2.16
 set scan_keep       {}
 
 # Placement
-set place_density   0.68
+set place_density         0.68
+set place_repair_options  {}
 
 # Clock trees
 # Clock buffers are LVT, for a shorter tree.
@@ -82,6 +83,7 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 set hold_repair_skip    {}
 set setup_margin        5
 set eco_rounds          2
+set eco_repairs         {design setup hold}
 
 # Routing
 set route_iterations    100

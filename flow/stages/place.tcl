@@ -22,9 +22,24 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_exit $scan_clock_order $lockup_flavor $scan_bin $report_dir/scan_chains.rpt
 global_connect
 
+# Port buffers
+# Every input and output that switches gets a buffer beside its pin, so that
+# the pin's load and drive do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in the functional constraints, which
+# buffer_ports passes over, so its pin buffer is inserted by name; repair then
+# builds its tree to the scan flops. The buffer is a delay cell, because the
+# shift mode checks hold from a scan_en that may change at the clock edge and
+# the functional repair does not see those paths.
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net scan_en \
+  -buffer_name scan_en_pin_buffer -net_name scan_en_buffered
+
 # Repair and legalize
+# A level may ask for buffer trees on ports under case analysis too, such
+# as scan_en, whose loads the repair leaves alone otherwise.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$place_repair_options
 detailed_placement
 
 # Setup at the slow corner with ideal clocks, so that the tree starts from
