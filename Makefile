@@ -57,7 +57,7 @@ signoff-meaux_rma: signoff-rma_port $(BUILD)/meaux_rma/6_final.gds
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_CHECKS    := lock,design,bench
+CI_CHECKS    := lock,design,bench,mutants
 CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
                 ci-eqcheck-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
 
