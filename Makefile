@@ -70,8 +70,12 @@ ci:
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
-ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$*
+# Pattern rules do not serve phony targets, so each level has its own rule.
+ci-function-rma_port:
+	$(SIGNOFF) run signoff/rma_port.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-rma_port
+
+ci-function-meaux_rma:
+	$(SIGNOFF) run signoff/meaux_rma.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-meaux_rma
 
 ci-place-rma_port: $(BUILD)/rma_port/3_place.odb
 
