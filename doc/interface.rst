@@ -94,7 +94,9 @@ When either falls, the link is down, and both sides do the following:
 
 Whole requests that were received before the link went down stay in the
 ingress buffer and are executed. Response packets waiting in the egress buffer
-stay there and are sent once the link is up again.
+stay there and are sent once the link is up again, and a packet that the drop
+cut after its first flit is sent again whole. Source identifiers belong to a
+port: the same source number on two ports names two sources.
 
 The port grants its first credit no earlier than four clk_port cycles after it
 sees the link up, so that a credit is never lost in the partner's registers.
@@ -265,8 +267,9 @@ Bits       Field      Use
 79:40      address    the request's address
 =========  =========  ==================================
 
-``evt_valid``, ``evt_ready`` and ``evt_data`` follow valid/ready rules on
-clk_evt. The queue holds 8 records and frees an entry only when the record is
+A record's address and fetch bit are copied from the request as they
+arrived, for puts and gets too. ``evt_valid``, ``evt_ready`` and ``evt_data``
+follow valid/ready rules on clk_evt. The queue holds 8 records and frees an entry only when the record is
 accepted at the pins. Banks stall at their completion step while the queue is
 full. Records of different banks leave in any order.
 
@@ -298,7 +301,8 @@ Reset           Effect
                 count is zero. A put whose data flit has not reached the
                 core side is dropped whole.
 ``rst_evt_n``   Resets the event port's clk_evt side. Assertion and
-                release take effect at a clk_evt edge. Records stay in the
+                release take effect at a clk_evt edge, at most four
+                clk_evt edges after the pin changes. Records stay in the
                 queue, whose entries are freed only on acceptance at the
                 pins, and after release the oldest record not yet accepted
                 is sent. Every record is accepted exactly once.
@@ -333,7 +337,9 @@ The node whose number matches, with ``done`` clear, sets ``done``. For a write
 it loads the data word into the register. For a read it replaces the data word
 with the register's value. A word whose header it does not match is passed on
 unchanged. An access to an address not listed below sets ``done``, returns
-zero and writes nothing.
+zero and writes nothing. A write returns its data word unchanged, and a write
+to a read-only register writes nothing. After ``rst_ring_n`` is released, a
+node takes accesses from the third clk_ring edge on.
 
 =======  =========  ======  ================================================
 Address  Name       Access  Contents

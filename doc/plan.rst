@@ -176,7 +176,10 @@ total                                                        15 to 17
 ===========================================================  ========
 
 The ingress and egress buffers are passed in the same cycle when empty, so they
-add no cycle to this path.
+add no cycle to this path. In the RTL the bank takes a request straight from
+the crossbar's register, which saves the bank's input register, and the core
+side captures requests only in phase cycles, which costs one. The testbench
+measures 8 clk_port cycles (``fetch_hit_port_cycles``).
 
 5 Memories
 ==========
@@ -204,7 +207,28 @@ cells, taps and SRAMs over its core area outside the partitions' outlines, and
 its budget includes the hold buffers at the SRAM inputs. The partitions stand
 in port order along the bottom edge with channels of 8 um between them.
 
-6.2 Placement from the data flow
+6.2 Sizes
+---------
+
+The partition's side is the square root of its cell area, with every flop
+counted as a scan flop (SDFHx1, 0.36 um2), a hold buffer for a tenth of the
+scan flops and the taps, divided by 0.58. The top's height is the larger of
+what 52% needs for its own cells, SRAMs, taps and five hold buffers per SRAM
+input, and what the partition row, the crossbar strip and the bank columns
+need; its width is twice its height. The outlines of the first routed runs
+are listed below (runs 04 and 05).
+
+===========  =====================  ======================  ======================================
+Level        Die (um)               Core (um)               Drawn from
+===========  =====================  ======================  ======================================
+Partition    100.116 x 100.170      97.956 x 98.010         25,312 cells, 10,821 flops
+Top          511.920 x 255.960      notched L               the partition row and bank columns
+===========  =====================  ======================  ======================================
+
+The top's outline was drawn for the netlist of 60,567 cells that came before
+the bank's rework, so at 44,220 cells it is filled to 43.7% only.
+
+6.3 Placement from the data flow
 --------------------------------
 
 The SRAMs stand upright, because their pins lie on one long edge on M4. Each

@@ -1,0 +1,23 @@
+==============
+Meaux-RMA runs
+==============
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+is in ps at SS unless stated, and area is the cell area in um2 without SRAMs.
+
+===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
+Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overflow  DRC    Area
+===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
+01   both          (17:34)    synthesis        -10     --         --      --        --     4,578
+02   rma_port      (16:42)    placement        +66     0          --      --        --     5,206
+02   meaux_rma     (16:42)    placement        -282    -292,446   --      --        --     7,562
+03   meaux_rma     57c716b    synthesis        +5      --         --      --        --     --
+04   rma_port      e391b72    sign-off         -61     -61        -66     0         0      6,122
+04   rma_port      550105d    sign-off timing  met     0          met     0         0      6,122
+05   meaux_rma     550105d    routing          -286    -84,803    -153    16        open   --
+===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
+
+Runs 01 and 02 predate the first commit of the flow, so their column gives the
+time of the netlists. Run 01's area is the partition's at depth 32, and its
+WNS is the top's estimate. Run 05's figures are the flow's own reports, not
+sign-off's.
