@@ -44,7 +44,9 @@ source [file join [file dirname [info script]] meaux_rma.common.sdc]
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+# scan_out is read only in shift. In this mode it carries partition 3's chain
+# end across the die to the left edge, so it keeps 0.9 ns of the period.
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ---------------------------------------------------------------------------

@@ -37,3 +37,19 @@ registers, the SRAMs and the partitions' pins are not yet balanced against the
 partitions' inner latency (231 ps at SS, run 04), and detailed routing started
 with 16 tracks of overflow. The top has not had a sign-off run, so no DRC,
 LVS or IR figure is claimed for it.
+
+The ``scan_out`` budget in the functional mode then fell from 0.5 to 0.2 ns of
+output delay, since the pins are read only in shift and their path crosses the
+die from partition 3 to the left edge. A new placement of the top from the same
+commit met every clock group at SS, with ideal clocks:
+
+.. code-block:: text
+
+   group         period_ps     wns_ps     tns_ps  failing
+   clk_core         1111.0      56.25        0.0        0
+   clk_evt          4444.0     245.14        0.0        0
+   clk_port         2222.0     801.76        0.0        0
+   clk_ring        10000.0    3386.32        0.0        0
+
+Early sign-off of that placement passed its sdc, constrained and exceptions
+checks.

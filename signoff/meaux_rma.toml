@@ -35,7 +35,7 @@ load_ff   = 4
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.2]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 

@@ -25,7 +25,7 @@ record in `runs/` or the check that made the figure.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | met at every mode and corner | -286 ps, 1,558 endpoints (flow report) | 04, 05 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | met at every mode and corner | +56 ps placed; -286 ps, 1,558 endpoints routed (flow report) | 04, 05, 06 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met | -153 ps at SS (flow report) | 04, 05 |
 | Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | early sdc check passes | 04, CI |
 | Utilization | partitions 58%, top 52% | 58.5% placed, 64.2% routed | 41.7% placed, 43.7% routed | 02, 04, 05 |
