@@ -16,7 +16,7 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 04   rma_port      550105d    sign-off timing  met     0          met     0         0      6,122
 05   meaux_rma     550105d    placement        -64     -245       --      --        --     --
 05   meaux_rma     550105d    routing          -286    -84,803    -153    16        open   --
-06   meaux_rma     (21:08)    placement        +56     0          --      --        --     --
+06   meaux_rma     f3f6636    placement        +56     0          --      --        --     --
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -24,4 +24,4 @@ time of the netlists. Run 01's area is the partition's at depth 32, and its
 WNS is the top's estimate. Run 05's figures are the flow's own reports, not
 sign-off's; its placed misses are all at the ``scan_out`` pins. Run 06
 is the top's placement after the ``scan_out`` budget changed (recorded in run
-05), with the constraints of the commit that follows ``46308af``.
+05).
