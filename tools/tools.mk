@@ -7,6 +7,9 @@ LAYPNR       ?= laypnr
 POPPY        ?= poppy
 EQCHECK      ?= eqcheck
 
+# The layout flow runs the router by this name
+PLACE_ROUTE  ?= $(LAYPNR)
+
 # Simulator command of the own checks, and its options for netlists
 SIMULATE        ?= $(POPPY) sim --threads 1
 NETLIST_OPTIONS ?= -nospecify
@@ -72,22 +75,22 @@ $(BUILD)/meaux_rma/synth/meaux_rma.v: $(BUILD)/stamps/synth_meaux_rma.sha
 # Equivalence
 # ---------------------------------------------------------------------------
 
-.PHONY: eqcheck-rma_port
-eqcheck-rma_port: $(BUILD)/eqcheck/rma_port/pass
+.PHONY: equivalence-rma_port
+equivalence-rma_port: $(BUILD)/eqcheck/rma_port/pass
 
 # The flow names its last netlist here once it has one
-EQCHECK_NETLIST_rma_port ?= $(BUILD)/rma_port/synth/rma_port.v
+EQUIVALENCE_NETLIST_rma_port ?= $(BUILD)/rma_port/synth/rma_port.v
 EQCHECK_WALL_S           ?= 3600
 
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with every input copied one folder below.
-STAMP_INPUTS_eqcheck_rma_port := $(RTL_PORT) $(EQCHECK_NETLIST_rma_port) tools/tools.mk tools/drop_port.py
+STAMP_INPUTS_eqcheck_rma_port := $(RTL_PORT) $(EQUIVALENCE_NETLIST_rma_port) tools/tools.mk tools/drop_port.py
 $(BUILD)/eqcheck/rma_port/pass: $(BUILD)/stamps/eqcheck_rma_port.sha $(BUILD)/rma_port/synth/rma_port.v
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	$(GATESYN) ref --top rma_port $(addprefix --lib ,$(CELL_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_PORT) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out < $(EQCHECK_NETLIST_rma_port) > $(@D)/in/rma_port.v
+	python3 tools/drop_port.py scan_out < $(EQUIVALENCE_NETLIST_rma_port) > $(@D)/in/rma_port.v
 	cp -r $(BUILD)/rma_port/synth/stages $(@D)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
