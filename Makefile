@@ -59,7 +59,7 @@ signoff-meaux_rma: signoff-rma_port $(BUILD)/meaux_rma/6_final.gds
 
 CI_CHECKS    := lock,design,bench,mutants
 CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
-                ci-eqcheck-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
+                ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -79,8 +79,8 @@ ci-function-meaux_rma:
 
 ci-place-rma_port: $(BUILD)/rma_port/3_place.odb
 
-ci-eqcheck-rma_port: ci-place-rma_port
-	$(MAKE) --no-print-directory eqcheck-rma_port EQCHECK_NETLIST_rma_port=$(BUILD)/rma_port/3_place.v
+ci-equivalence-rma_port: ci-place-rma_port
+	$(MAKE) --no-print-directory equivalence-rma_port EQUIVALENCE_NETLIST_rma_port=$(BUILD)/rma_port/3_place.v
 
 ci-early-rma_port: ci-place-rma_port
 	$(SIGNOFF) run signoff/rma_port.toml --early $(BUILD)/rma_port/3_place.def --out $(BUILD)/signoff/early-rma_port

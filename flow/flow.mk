@@ -49,32 +49,32 @@ $(BUILD)/stamps/$(1)_floorplan.sha: $(NETLIST_$(1)) $(SDC_$(1))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/stamps/$(1)_floorplan.sha
 	@mkdir -p $$(@D)/floorplan
-	$(call layout_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call layout_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/floorplan/floorplan.log flow/stages/floorplan.tcl
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/stamps/$(1)_place.sha
 	@mkdir -p $$(@D)/place
-	$(call layout_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call layout_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/place/place.log flow/stages/place.tcl
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/stamps/$(1)_cts.sha
 	@mkdir -p $$(@D)/cts
-	$(call routed_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/cts/cts.log flow/stages/cts.tcl
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/stamps/$(1)_route.sha
 	@mkdir -p $$(@D)/route
-	$(call routed_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/route/route.log flow/stages/route.tcl
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/stamps/$(1)_eco.sha
 	@mkdir -p $$(@D)/eco
-	$(call routed_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/eco/eco.log flow/$(1)/eco.tcl
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_eco.odb $(BUILD)/stamps/$(1)_finish.sha
 	@mkdir -p $$(@D)/final
-	$(call routed_env,$(1)) $$(LAYPNR) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/final/finish.log flow/stages/finish.tcl
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final_timing.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
@@ -89,15 +89,15 @@ $(BUILD)/$(1)/$(1)_route.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
 
 floorplan-check-$(1): $(BUILD)/$(1)/3_place.odb
 	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/3_place.def \
-	  $$(LAYPNR) -exit -no_init -threads 4 tests/floorplan_check.tcl
+	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/floorplan_check.tcl
 
 # The check must fail on a copy with known faults, on each of them.
 floorplan-check-fault-$(1): $(BUILD)/$(1)/3_place.odb tests/cases/floorplan_faults.tcl
 	@mkdir -p $(BUILD)/$(1)/check
-	$(call layout_env,$(1)) $$(LAYPNR) -exit -no_init tests/cases/floorplan_faults.tcl \
+	$(call layout_env,$(1)) $$(PLACE_ROUTE) -exit -no_init tests/cases/floorplan_faults.tcl \
 	  > $(BUILD)/$(1)/check/faults.log 2>&1
 	! $(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/check/faults.def \
-	  $$(LAYPNR) -exit -no_init -threads 4 tests/floorplan_check.tcl > $(BUILD)/$(1)/check/faults.out 2>&1
+	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/floorplan_check.tcl > $(BUILD)/$(1)/check/faults.out 2>&1
 	while read -r item; do \
 	  grep -q "^FAIL $$$$item:" $(BUILD)/$(1)/check/faults.out || { echo "missed: $$$$item"; exit 1; }; \
 	  echo "caught: $$$$item"; \
@@ -105,14 +105,14 @@ floorplan-check-fault-$(1): $(BUILD)/$(1)/3_place.odb tests/cases/floorplan_faul
 
 utilization-check-$(1): $(BUILD)/$(1)/6_final.def
 	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/6_final.def \
-	  $$(LAYPNR) -exit -no_init -threads 4 tests/utilization.tcl
+	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/utilization.tcl
 
 utilization-check-fault-$(1): $(BUILD)/$(1)/6_final.def tests/cases/utilization_faults.tcl
 	@mkdir -p $(BUILD)/$(1)/check
-	$(call layout_env,$(1)) $$(LAYPNR) -exit -no_init tests/cases/utilization_faults.tcl \
+	$(call layout_env,$(1)) $$(PLACE_ROUTE) -exit -no_init tests/cases/utilization_faults.tcl \
 	  > $(BUILD)/$(1)/check/utilization_faults.log 2>&1
 	! $(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/check/utilization_faults.def \
-	  $$(LAYPNR) -exit -no_init -threads 4 tests/utilization.tcl > $(BUILD)/$(1)/check/utilization_faults.out 2>&1
+	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/utilization.tcl > $(BUILD)/$(1)/check/utilization_faults.out 2>&1
 	while read -r item; do \
 	  grep -q "^FAIL $$$$item:" $(BUILD)/$(1)/check/utilization_faults.out || { echo "missed: $$$$item"; exit 1; }; \
 	  echo "caught: $$$$item"; \
@@ -136,13 +136,13 @@ $(PLACED_VIEWS)/rma_port_SS.lib: $(PARTITION_LEF)
 $(PARTITION_LEF): $(BUILD)/rma_port/3_place.odb flow/stages/abstract.tcl $(VIEW_SDC)
 	@mkdir -p $(@D)
 	$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_STAGE=3_place VIEW_CORNER=SS VIEWS_DIR=$(@D) \
-	  $(LAYPNR) -exit -no_init -threads 4 -log $(@D)/abstract.log flow/stages/abstract.tcl
+	  $(PLACE_ROUTE) -exit -no_init -threads 4 -log $(@D)/abstract.log flow/stages/abstract.tcl
 
 # Each corner's view is written in a session with that corner alone.
 $(PARTITION_VIEWS)/rma_port_%.lib: $(BUILD)/rma_port/6_final.odb flow/stages/abstract.tcl $(VIEW_SDC)
 	@mkdir -p $(@D)
 	$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_STAGE=6_final VIEW_CORNER=$* VIEWS_DIR=$(@D) \
-	  $(LAYPNR) -exit -no_init -threads 4 -log $(@D)/abstract_$*.log flow/stages/abstract.tcl
+	  $(PLACE_ROUTE) -exit -no_init -threads 4 -log $(@D)/abstract_$*.log flow/stages/abstract.tcl
 
 # The routed abstract must match the placed one that the top was built on.
 $(PARTITION_VIEWS)/rma_port.lef: $(PARTITION_VIEWS)/rma_port_SS.lib $(PARTITION_LEF)
@@ -192,7 +192,7 @@ clock_env      = $(call layout_env,meaux_rma) \
 $(FLAT_DIR)/clock_%.pass: $(CLOCK_INPUTS) tests/clock_report.tcl $(FLOW_LIBRARY)
 	@mkdir -p $(@D)
 	$(call clock_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) CLOCK_REPORT=$(@D)/clock_$*.rpt \
-	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(@D)/clock_$*.log tests/clock_report.tcl
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) -log $(@D)/clock_$*.log tests/clock_report.tcl
 	@touch $@
 
 # The report must fail on a partition whose clk_port trunk was made late.
@@ -200,7 +200,7 @@ clock-report-fault: $(CLOCK_INPUTS) tests/clock_report.tcl tests/cases/clock_fau
 	@mkdir -p $(FLAT_DIR)/fault
 	! $(call clock_env,func,SS) CLOCK_REPORT=$(FLAT_DIR)/fault/clock_func_SS.rpt \
 	  CLOCK_FAULT=tests/cases/clock_fault.tcl CLOCK_FAULT_EXPECTED=$(FLAT_DIR)/fault/expected \
-	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) -log $(FLAT_DIR)/fault/clock.log tests/clock_report.tcl
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) -log $(FLAT_DIR)/fault/clock.log tests/clock_report.tcl
 	grep -q "^$$(cat $(FLAT_DIR)/fault/expected) .*FAIL$$" $(FLAT_DIR)/fault/clock_func_SS.rpt \
 	  || { echo "missed: late clk_port at $$(cat $(FLAT_DIR)/fault/expected)"; exit 1; }
 	@echo "caught: late clk_port at $$(cat $(FLAT_DIR)/fault/expected)"
