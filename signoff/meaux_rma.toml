@@ -75,3 +75,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Directed bench of corner cases
+[[extra_bench]]
+top      = "meaux_rma_directed_tb"
+files    = ["tb/rma_host_memory.sv", "tb/rma_transport_partner.sv", "tb/rma_event_consumer.sv",
+            "tb/meaux_rma_directed_tb.sv"]
+plusargs = ["+test=directed", "+test=resets", "+test=scan"]
