@@ -8,10 +8,11 @@ atomics touch in four cache banks of 8 KB each. It is implemented in ASAP7 at
 900 MHz as a top level, `meaux_rma`, with 12 SRAMs, and four copies of a
 hardened port partition, `rma_port`.
 
-![Top level after routing, with the four partitions along the bottom](doc/images/meaux_rma_route.png)
+![Top level after placement (run 06): SRAM columns upper left, crossbar band, the four partitions along the bottom](doc/images/meaux_rma_place.png)
 
 **Not signed off.** The partition has had one whole sign-off run (run 04),
-whose timing and electrical misses are fixed; its mutant score is open. The
+whose timing, electrical and mutant misses are fixed since; its record row
+and a second whole run are still to come. The
 top level is placed, routed and streamed to GDS, but misses setup and hold in
 the flow's own reports and has not had a whole sign-off run. The figures below
 come from the runs in `runs/` named in each row: run 04 (partition, commit
@@ -40,7 +41,7 @@ record in `runs/` or the check that made the figure.
 | Fetch-hit latency | at most 10 clk_port cycles | 8 | | bench |
 | Cells | 23,000 per partition, 19,000 top | 25,312 (depth 32) | 44,220 own | 01, 03 |
 | Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | bench passes | 04 |
-| Mutants | 85% of 30, 70% of 20 in control | 80%, 75% | 76.7%, control passes | 04 |
+| Mutants | 85% of 30, 70% of 20 in control | pass with the directed bench (80% and 75% with the main bench alone) | pass with the directed bench (76.7% and 90% with the main bench alone) | CI |
 | DRC, LVS, routing | clean | clean | not run | 04 |
 
 ## Open items
@@ -48,9 +49,12 @@ record in `runs/` or the check that made the figure.
 What is not yet met is listed below. The sign-off command's open items stand
 in `signoff/pending`.
 
-- **Partition mutants.** 24 of 30 mutants are caught; the survivors are
-  listed in `signoff/pending`. A directed bench that aims at them is being
-  written.
+- **Partition sign-off.** Run 04's misses are fixed and checked with
+  `--only`, but no second whole run, and no run with `--record`, has been
+  made, so `runs/signoff.csv` does not exist yet.
+- **Mutants at a release.** Both levels pass the mutants check only with the
+  directed bench (`tb/meaux_rma_directed_tb.sv`), which does not count at a
+  release; the main bench alone catches 24 and 23 of 30.
 - **Top timing.** The top misses setup by 286 ps and hold by 153 ps in the
   flow's own reports; the clock trees to the partitions are not yet balanced
   to the partitions' inner latency, and the bank's SRAM-to-ALU path is still
