@@ -108,7 +108,10 @@ in flight when the link goes down is discarded by the side that receives it.
 
 Each ``netN_in_credit`` pulse (high for one clk_port cycle) grants one flit
 slot of the port's 16-flit ingress buffer. After the link comes up the port
-grants 16 credits, one per cycle, and then one for each slot it frees. The
+grants 16 credits, one per cycle, and then one for each slot it frees. A
+credit is also held back while the port's 32-entry source table, counted with
+the credits already out, has no free entry, so with many sources outstanding
+fewer than 16 credits may be out. The
 partner sends a flit with ``netN_in_valid`` only when it holds a credit. A
 request is a header flit, and a put is followed by exactly one data flit, in
 any later cycle.
@@ -226,7 +229,9 @@ Completion records of one operation             exactly one record for each oper
                                                 completion bit is set
 ==============================================  ===============================================
 
-An operation is complete when its effect is visible to later requests: an
+A miss evicts the least recently used of the two ways of its set, and writes
+it back first if any port dirtied it. An operation is complete when its effect
+is visible to later requests: an
 atomic when the bank has applied it, a get when its data has left the bank, and
 a put when host memory has accepted its write (``host_req_ready`` high with
 ``host_req_valid``). A port holds at most 64 operations in flight.
@@ -364,4 +369,6 @@ In scan shift ``scan_mode`` and ``scan_en`` are high and ``clk_core`` and
 ``k`` enters at ``scan_in[k]``, passes the top's own flops and then partitions
 0 to 3, and leaves at ``scan_out[k]``. The flip-flops of ASAP7's scan cells
 have an inverting output, so a chain may invert the shifted data. In functional
-mode ``scan_mode`` and ``scan_en`` are low.
+mode ``scan_mode`` and ``scan_en`` are low. With ``scan_mode`` high and
+``scan_en`` low the unit works as in functional mode, with every divided clock
+equal to clk_core and both phase outputs high.
