@@ -41,7 +41,7 @@ record in `runs/` or the check that made the figure.
 | Fetch-hit latency | at most 10 clk_port cycles | 8 | | bench |
 | Cells | 23,000 per partition, 19,000 top | 25,312 (depth 32) | 44,220 own | 01, 03 |
 | Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | bench passes | 04 |
-| Mutants | 85% of 30, 70% of 20 in control | pass with the directed bench (80% and 75% with the main bench alone) | pass with the directed bench (76.7% and 90% with the main bench alone) | CI |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 with the directed bench (24 and 15 with the main bench alone) | 28 of 30, 19 of 20 with the directed bench (23 and 18 alone) | CI |
 | DRC, LVS, routing | clean | clean | not run | 04 |
 
 ## Open items
