@@ -16,8 +16,10 @@ and a second whole run are still to come. The
 top level is placed, routed and streamed to GDS, but misses setup and hold in
 the flow's own reports and has not had a whole sign-off run. The figures below
 come from the runs in `runs/` named in each row: run 04 (partition, commit
-`e391b72` with the flow of `550105d`), run 05 (top, commit `550105d`) and the
-CI run of the same commit.
+`e391b72` with the flow of `550105d`), run 05 (top, commit `550105d`), run 06
+(top placement, commit `f3f6636`), the bench figures of sign-off's bench check,
+and a CI run of commit `f929906` in a clean clone (function checks and mutants
+at both levels).
 
 ## Targets and results
 
