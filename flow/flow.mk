@@ -83,7 +83,7 @@ $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/3_place.odb flow/picture.tcl
 	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) -exit -no_init \
 	  -log $$(@D)/picture.log flow/picture.tcl
 
-$(BUILD)/$(1)/$(1)_route.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
+$(BUILD)/$(1)/$(1)_route.png: $(BUILD)/$(1)/6_final.odb flow/picture.tcl
 	$(call layout_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/6_final.def PICTURE_FILE=$$@ PICTURE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) -exit -no_init -log $(BUILD)/$(1)/final/picture.log flow/picture.tcl
 

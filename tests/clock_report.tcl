@@ -20,37 +20,33 @@ set skew_limit      100.0
 set crossing_limit  50.0
 array set insertion_limit {clk_core 600.0 clk_port 710.0 clk_evt 710.0}
 set crossing_clocks {clk_core clk_port}
+set crossing_cells  u_crossing.*
 
 # ---------------------------------------------------------------------------
 # Flat design
 # ---------------------------------------------------------------------------
 
-# Both levels' final netlists, each partition copy with its own parasitics.
-# The partition's Liberty view is not read, so that its instances take the
+# Both levels' final netlists, linked from Liberty alone with their
+# hierarchy, and each partition copy with its own parasitics. The
+# partition's Liberty view is not read, so that its instances take the
 # netlist's module.
 foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
   if {![file exists $::env($name)]} {
     error "$name: no file $::env($name)"
   }
 }
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor $vt_flavors {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach sram [list $data_sram $tag_sram] {
-  read_lef $platform/lef/$sram.lef
-}
+define_corners $corner
 foreach flavor $vt_flavors {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*]] 0]
+    read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*]] 0]
   }
 }
 foreach sram [list $data_sram $tag_sram] {
-  read_liberty $platform/lib/NLDM/$sram.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
 }
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design $design
+link_design -hier $design
 
 read_spef $::env(TOP_SPEF)
 set copies {}
@@ -77,24 +73,43 @@ if {[info exists ::env(CLOCK_FAULT)]} {
 # Arrivals
 # ---------------------------------------------------------------------------
 
-# Register clock pins of each clock, without the clock generator's
-# dividers, whose outputs are clocks, and without macros
+# Registers in the clock generator that start a generated clock: those in
+# the fan-in of a generated clock's source pin, over every arc, so that the
+# shift mode, whose case analysis passes clk_core instead, leaves out the
+# same registers
+proc clock_source_registers {} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set found {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      foreach cell [get_fanin -to $source -only_cells -trace_arcs all] {
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} {
+          dict set found $name 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins of each clock, without macros and without the
+# registers that start generated clocks
 proc clock_sinks {clock} {
+  global clock_sources
   set pins {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [dict exists $clock_sources [get_full_name $cell]]} {
       continue
     }
-    set divider 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
-        set divider 1
-      }
-    }
-    if {!$divider} {
-      lappend pins $pin
-    }
+    lappend pins $pin
   }
   return $pins
 }
@@ -137,11 +152,14 @@ proc verdict {ok} {
 
 puts $out "Clock arrivals of $design, mode $mode, corner $corner, flat across [llength $copies] partition copies."
 puts $out "Arrival is the mean of early and late rising-edge arrival at a register clock pin, in ps from the clock's source pin."
+
+set clock_sources [clock_source_registers]
+puts $out "Left out as sources of generated clocks: [lsort [dict keys $clock_sources]]"
 puts $out ""
 puts $out [format "%-10s %9s %9s %9s %9s %9s %6s %12s %6s %s" \
              clock registers min mean max skew limit insertion limit verdict]
-
 set sinks {}
+set extremes {}
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   set arrivals [sink_arrivals $clock [clock_sinks $clock]]
   if {[llength $arrivals] == 0} {
@@ -152,6 +170,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   dict set sinks $clock $arrivals
   lassign [spread $arrivals] low mean high
   set skew [expr {$high - $low}]
+  set ordered [lsort -real -index 1 $arrivals]
+  lappend extremes [list $clock [lindex $ordered 0] [lindex $ordered end]]
   set ok [expr {$skew <= $skew_limit}]
   set limit none
   if {[info exists insertion_limit($clock)]} {
@@ -160,6 +180,14 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   }
   puts $out [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f %6.0f %12.1f %6s %s" \
                $clock [llength $arrivals] $low $mean $high $skew $skew_limit $high $limit [verdict $ok]]
+}
+
+puts $out ""
+puts $out "Earliest and latest register of each clock:"
+foreach entry $extremes {
+  lassign $entry clock earliest latest
+  puts $out [format "  %-10s %8.1f %s" $clock [lindex $earliest 1] [lindex $earliest 0]]
+  puts $out [format "  %-10s %8.1f %s" $clock [lindex $latest 1] [lindex $latest 0]]
 }
 
 # Crossing registers of each partition copy

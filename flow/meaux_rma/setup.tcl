@@ -21,9 +21,9 @@ set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 # The lower half holds the partition row and the crossbar strip above it,
 # and the event-queue block takes the upper right quarter. The strip is
 # wider than its least 14 um, because the crossbar's wires to partitions 2
-# and 3 pass through it: at 15 um the detailed route left 4,102 markers,
-# most where more nets crossed the strip than it had tracks, and at 20 um
-# it left 1,072, most under the notch's inner corner.
+# and 3 pass through it. In trials at 15, 20 and 26 um the detailed route
+# left up to 4,102, 1,072 and 2,707 markers, most where more nets crossed
+# the strip than it had tracks.
 # Hold buffers: one for a tenth of the scan flops, for shift paths, and
 # five for each SRAM input, which needs 50 ps of hold at every corner.
 set utilization        0.52
@@ -32,7 +32,7 @@ set hold_buffer_share  0.10
 set sram_hold_buffers  5
 set core_margin        1.08
 set partition_channel  8.0
-set crossbar_strip     26.0
+set crossbar_strip     30.0
 set host_strip_least   10.0
 set tap_distance       25
 
@@ -108,26 +108,29 @@ set scan_keep {
 # same setup slack.
 set place_density         0.45
 
-# scan_en and scan_mode keep their loads unbuffered, with slews up to
-# 860 ps in the functional mode: with their buffer trees, the detailed
-# route left 15,132 markers in the strip under the notch, against none
-# without.
+# scan_en and scan_mode get pin buffers and trees by name. Buffer trees on
+# every port under case analysis left 15,132 markers after detailed routing
+# in a trial, in the strip under the notch.
 set place_repair_options  {}
+set case_port_buffers     {scan_en HB4xp67_ASAP7_75t_R scan_mode BUFx4_ASAP7_75t_R}
 
 # Clock trees
 # The trunks to the partitions run three stages, from the clock
-# generator to either half of the row and on to each partition.
+# generator to either half of the row and on to each partition. Clock
+# cells are SLVT, for shorter trees.
 set clock_layers        {M6 M7}
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_cluster_size  20
 set clock_tree_skew     25
 set clock_mux_cells     u_clock_gen.*.u_cell
 set evt_mux_cell        u_clock_gen.u_evt_mux.u_cell
-set trunk_stages        {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set trunk_stages        {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set trunk_clearance     2.5
-set branch_buffer       BUFx4_ASAP7_75t_L
-set delay_buffer        BUFx4_ASAP7_75t_L
+set branch_buffer       BUFx4_ASAP7_75t_SL
+set delay_buffer        BUFx4_ASAP7_75t_SL
+set clock_cells         [lsort -unique [concat $clock_buffers $clock_root_buffer $trunk_stages \
+                           $branch_buffer $delay_buffer]]
 
 # Timing repair
 # The network inputs reach no register of the top, so their budgets count
@@ -153,8 +156,10 @@ set eco_repairs         {hold}
 # over the partitions against crosstalk, which no limit asks for (47,763
 # buffers, and setup fell from -674 to -1,814 ps), and hold repair on the
 # estimated clock arrivals added 25,000 buffers. The ECO round on
-# extracted wires repairs hold alone, since setup and slew repair there
-# resized so many cells that the router could not route their nets again.
+# extracted wires repairs hold alone. Setup repair there resized so many
+# cells that the router could not route their nets again, and the repair
+# of slew and load buffered 11,528 nets, most of them among the 13,495
+# that it gives sharper edges against crosstalk over the partitions.
 set route_iterations    100
 set route_adjustment    0
 set route_repairs       {}

@@ -61,15 +61,18 @@ set scan_keep       {}
 # Placement
 set place_density         0.68
 set place_repair_options  {}
+set case_port_buffers     {scan_en HB4xp67_ASAP7_75t_R}
 
 # Clock trees
-# Clock buffers are LVT, for a shorter tree.
+# Clock cells are SLVT, for a shorter tree: clk_core must reach the
+# crossing registers within 600 ps of the top's clk_core pin.
 set clock_layers        {M4 M5}
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_cluster_size  20
 set clock_tree_skew     25
-set delay_buffer        BUFx4_ASAP7_75t_L
+set delay_buffer        BUFx4_ASAP7_75t_SL
+set clock_cells         [concat $clock_buffers $clock_root_buffer $delay_buffer]
 set crossing_cells      u_crossing.*
 
 # Timing repair

@@ -16,7 +16,11 @@ set_dont_use $dont_use
 set_routing
 
 # Trees, as the level builds them
+# The clock cells are SLVT, which repairs may not take: they are freed for
+# the trees alone.
+unset_dont_use [get_lib_cells $clock_cells]
 source $flow_dir/$design/clock.tcl
+set_dont_use [get_lib_cells $clock_cells]
 detailed_placement
 
 # Constraints again, with port budgets counted from the trees

@@ -23,7 +23,7 @@ check_placement -verbose
 # router's patches.
 save_stage 6_final
 write_verilog $build_dir/6_final.v
-write_verilog -remove_cells [get_lib_cells $fill_cells] $build_dir/6_final_timing.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final_timing.v
 
 # Checks of the routed layout
 drt::check_drc -output_file $report_dir/drc.rpt

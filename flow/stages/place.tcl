@@ -27,13 +27,15 @@ global_connect
 # the pin's load and drive do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 
-# scan_en is held by case analysis in the functional constraints, which
-# buffer_ports passes over, so its pin buffer is inserted by name; repair then
-# builds its tree to the scan flops. The buffer is a delay cell, because the
-# shift mode checks hold from a scan_en that may change at the clock edge and
-# the functional repair does not see those paths.
-insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net scan_en \
-  -buffer_name scan_en_pin_buffer -net_name scan_en_buffered
+# Ports held by case analysis in the functional constraints, such as
+# scan_en, are passed over by buffer_ports, so their pin buffers are
+# inserted by name; repair then builds their trees. scan_en's buffer is a
+# delay cell, because the shift mode checks hold from a scan_en that may
+# change at the clock edge and the functional repair does not see those
+# paths.
+foreach {port cell} $case_port_buffers {
+  insert_buffer -buffer_cell $cell -net $port -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
+}
 
 # Repair and legalize
 # A level may ask for buffer trees on ports under case analysis too, such

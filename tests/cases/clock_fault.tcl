@@ -3,12 +3,12 @@
 # ---------------------------------------------------------------------------
 
 # The trunk buffer that feeds the last copy's clk_port pin is given an 80 ps
-# delay, several times its own, which that copy's crossing line must catch.
+# delay, well over its own, which that copy's crossing line must catch.
 set copy [lindex [lsort $copies] end]
 set pin [get_pins $copy/clk_port]
 set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
 set buffer [get_full_name [get_cells -of_objects $driver]]
-set_annotated_delay -cell -from [get_pins $buffer/A] -to $driver 80
+set_assigned_delay -cell -from [get_pins $buffer/A] -to $driver 80
 puts "fault: $buffer, which drives $copy/clk_port, given an 80 ps delay"
 
 set out [open $::env(CLOCK_FAULT_EXPECTED) w]
