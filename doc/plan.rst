@@ -216,17 +216,19 @@ scan flops and the taps, divided by 0.58. The top's height is the larger of
 what 52% needs for its own cells, SRAMs, taps and five hold buffers per SRAM
 input, and what the partition row, the crossbar strip and the bank columns
 need; its width is twice its height. The outlines of the first routed runs
-are listed below (runs 04 and 05).
+are listed below (runs 04 and 07).
 
 ===========  =====================  ======================  ======================================
 Level        Die (um)               Core (um)               Drawn from
 ===========  =====================  ======================  ======================================
 Partition    100.116 x 100.170      97.956 x 98.010         25,312 cells, 10,821 flops
-Top          511.920 x 255.960      notched L               the partition row and bank columns
+Top          528 x 264              notched L               the partition row and a 30 um crossbar strip
 ===========  =====================  ======================  ======================================
 
-The top's outline was drawn for the netlist of 60,567 cells that came before
-the bank's rework, so at 44,220 cells it is filled to 43.7% only.
+Routing needed a crossbar strip of 30 um rather than the 14 um minimum (strips
+of 15, 20 and 26 um left 4,102, 1,072 and up to 2,707 router markers), so the
+top's outline follows the partition row and that strip, and its 44,220 cells
+fill 39.2% of it.
 
 6.3 Placement from the data flow
 --------------------------------

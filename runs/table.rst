@@ -17,6 +17,7 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 05   meaux_rma     550105d    placement        -64     -245       --      --        --     --
 05   meaux_rma     550105d    routing          -286    -84,803    -153    16        open   --
 06   meaux_rma     f3f6636    placement        +56     0          --      --        --     --
+07   meaux_rma     370cc08    routing          -135    -28,591    -118    0         0      --
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the

@@ -17,7 +17,8 @@ top level is placed, routed and streamed to GDS, but misses setup and hold in
 the flow's own reports and has not had a whole sign-off run. The figures below
 come from the runs in `runs/` named in each row: run 04 (partition, commit
 `e391b72` with the flow of `550105d`), run 05 (top, commit `550105d`), run 06
-(top placement, commit `f3f6636`), the bench figures of sign-off's bench check,
+(top placement, commit `f3f6636`), run 07 (top routing and flat clock
+report, commit `370cc08`), the bench figures of sign-off's bench check,
 and a CI run of commit `f929906` in a clean clone (function checks and mutants
 at both levels).
 
@@ -28,15 +29,15 @@ record in `runs/` or the check that made the figure.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | met at every mode and corner | +56 ps placed; -286 ps, 1,558 endpoints routed (flow report) | 04, 05, 06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met | -153 ps at SS (flow report) | 04, 05 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | met at every mode and corner | +56 ps placed; -135 ps, 839 endpoints routed (flow report) | 04, 06, 07 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met | -118 ps, on the network input pins (flow report) | 04, 07 |
 | Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | early sdc check passes | 04, CI |
-| Utilization | partitions 58%, top 52% | 58.5% placed, 64.2% routed | 41.7% placed, 43.7% routed | 02, 04, 05 |
+| Utilization | partitions 58%, top 52% | 58.5% placed, 64.2% routed (62.8% in run 07) | 39.2% routed | 04, 07 |
 | Channels between partitions | at most 10 um | -- | 8.05 um | 05 |
-| SLVT share | at most 25% of cells | 0.0% routed | 0.5% routed | 04, 05 |
-| Skew within each domain | 100 ps | 19.5 ps | not measured | 04 |
-| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | 231 ps inside the partition | not measured | 04 |
-| clk_core against clk_port at crossing registers | within 50 ps | not measured | not measured | -- |
+| SLVT share | at most 25% of cells | 2.6% routed | 2.5% routed | 07 |
+| Skew within each domain | 100 ps | 19.5 ps | flat, func SS: clk_core 77.6, clk_port 16.5 ps; shift SS: clk_core 180.4 ps (fails) | 04, 07 |
+| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | 231 ps inside the partition | flat, func SS: clk_core 658.8 ps (fails), clk_port 647.1 ps | 04, 07 |
+| clk_core against clk_port at crossing registers | within 50 ps | worst pair 15.8 ps over the four copies, func SS (flat) | | 07 |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.14% | not run | 04 |
 | Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | bench |
 | Requests per 1000 clk_port cycles | at least 1000 | 1000 | | bench |
@@ -44,7 +45,7 @@ record in `runs/` or the check that made the figure.
 | Cells | 23,000 per partition, 19,000 top | 25,312 (depth 32) | 44,220 own | 01, 03 |
 | Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | bench passes | 04 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 with the directed bench (24 and 15 with the main bench alone) | 28 of 30, 19 of 20 with the directed bench (23 and 18 alone) | CI |
-| DRC, LVS, routing | clean | clean | not run | 04 |
+| DRC, LVS, routing | clean | clean | router markers 0 (flow report); sign-off not run | 04, 07 |
 
 ## Open items
 
@@ -57,15 +58,18 @@ in `signoff/pending`.
 - **Mutants at a release.** Both levels pass the mutants check only with the
   directed bench (`tb/meaux_rma_directed_tb.sv`), which does not count at a
   release; the main bench alone catches 24 and 23 of 30.
-- **Top timing.** The top misses setup by 286 ps and hold by 153 ps in the
-  flow's own reports; the clock trees to the partitions are not yet balanced
-  to the partitions' inner latency, and the bank's SRAM-to-ALU path is still
-  the worst setup path.
+- **Top timing.** The top misses setup by 135 ps (the crossbar's long wires)
+  and hold by 118 ps (the network input pins, whose budgets count from the
+  ideal clk_port edge) in the flow's own reports (run 07).
+- **Clock targets.** clk_core insertion is 659 ps against 600 at SS, and its
+  skew in shift mode is 180 ps against 100, because the partitions' clk_core
+  skips the matching buffer there while the top's branch keeps its delay
+  buffers (run 07).
 - **Top sign-off.** No whole sign-off run of the top has been made, so its
   DRC, LVS, IR drop, crossing report and clock figures are not measured.
-- **Top utilization.** 43.7% against 52%: the outline was sized for the
-  60,567-cell netlist of run 01, before the bank rework cut the top to 44,220
-  cells.
+- **Utilization.** The top is at 39.2% against 52%: its outline follows the
+  partition row and a 30 um crossbar strip, which routing needed. The
+  partition is at 62.8% after the tree, hold buffers and repairs, against 58%.
 - **Sizes.** The partition is 25,312 cells at the smallest accepted source
   table depth, 10% over the planned 23,000, and the top's own logic is 44,220
   cells against a planned 19,000 (run 01 and run 03 give the causes).
@@ -76,8 +80,8 @@ in `signoff/pending`.
   (`make -C model open`), closed in the RTL by a bank that takes no request
   while a get or put is in progress; three pipeline findings have no directed
   RTL case yet (`doc/design_review.rst`, R18 to R20).
-- **Flat timing and the crossing report** (`make clock-report`) have not been
-  run on a routed top.
+- **Flat timing** across both levels has been read only through the clock
+  report; no sign-off run of the top exists.
 
 ## Layout of the repository
 
