@@ -10,6 +10,9 @@ EQCHECK      ?= eqcheck
 # The layout flow runs the router by this name
 PLACE_ROUTE  ?= $(LAYPNR)
 
+# Repair rounds on a routed level, for the levels whose setup asks for them
+ROUTED_REPAIR ?= tools/routed_repair.tcl
+
 # Simulator command of the own checks, and its options for netlists
 SIMULATE        ?= $(POPPY) sim --threads 1
 NETLIST_OPTIONS ?= -nospecify
