@@ -82,14 +82,15 @@ cases below.
 =====  ========  ===============================================  ===============================================  =============================================
 No.    Severity  Failing case                                     Fix                                              Covered by
 =====  ========  ===============================================  ===============================================  =============================================
-R18    serious   Three fetch-adds in consecutive cycles (line A,  The tag read waits while the request in the      pipeline model (no directed RTL case yet)
-                 line D of another set, line A) lose a pending    hit check is to another set
-                 tag row and its dirty bit
-R19    serious   A read that takes its half from the write        A forwarded read does not read the SRAM          pipeline model (no directed RTL case yet)
-                 register also reads the SRAM, and the pending
-                 write is lost
-R20    serious   A result register that forwards only the word    The result register holds and forwards the       pipeline model (no directed RTL case yet)
-                 loses an update to the other word of its half    whole 128-bit half
+R18    serious   Three fetch-adds in consecutive cycles (line A,  The tag read waits while the request in the      bank unit bench, ``case_tag_row_other_set``
+                 line D of another set, line A) lose a pending    hit check is to another set                      run alone by ``case=r18_tag_row_other_set``;
+                 tag row and its dirty bit                                                                         pipeline model
+R19    serious   A read that takes its half from the write        A forwarded read does not read the SRAM          bank unit bench, ``case_forwarded_read``
+                 register also reads the SRAM, and the pending                                                     run alone by ``case=r19_forwarded_read``;
+                 write is lost                                                                                     pipeline model
+R20    serious   A result register that forwards only the word    The result register holds and forwards the       bank unit bench, ``case_result_half``
+                 loses an update to the other word of its half    whole 128-bit half                               run alone by ``case=r20_result_half``;
+                                                                                                                   pipeline model
 R21    serious   A get to a missing line, then a fetch-add that   A bank takes no request while a get or put is    message model (``make -C model open`` keeps
                  hits another line of the bank, sends the         in progress                                      the plan's fault); bank unit bench
                  fetch-add's value first
@@ -101,3 +102,13 @@ R23    minor     The top synthesized to 60,567 cells against the  Clock gates on
 R24    minor     A response flit sent in the cycle that the link  None: the partner was reset and has forgotten    port unit bench (link drop)
                  drops is discarded by the partner                its requests
 =====  ========  ===============================================  ===============================================  =============================================
+
+The bank unit bench runs each of R18 to R20 alone, and ``make unit-bank-fault``
+shows each case failing on a copy of the RTL with its fault put back
+(``tests/cases/bank_r1[89]_fault.patch``, ``bank_r20_fault.patch``). The RTL
+differs from the pipeline model in three ways: its input queue holds two
+entries, a write register always reaches its SRAM in the next cycle, and a
+read that needs that SRAM in the same cycle is replayed. The exact sequences
+of R18 and R19 therefore pass on the faulty copies, and are kept as misses. The
+R18 case adds a line in the way of line A in line D's set, and the R19 case
+adds the order B, A, A. These variants fail on the faulty copies.

@@ -525,9 +525,21 @@ module rma_bank_tb;
   int unsigned double_flush_count;
   int unsigned merged_put_count;
   int unsigned queued_and_taken_count;
+  int unsigned tag_row_hazard_count;
+  int unsigned read_beside_write_count;
+  int unsigned word_beside_word_count;
 
   always @(posedge clk_core) begin
     if (rst_n) begin
+      tag_row_hazard_count    <= tag_row_hazard_count + 32'(dut.issue_request && dut.tw_pending
+                                                          && dut.issue_set == dut.tw_set
+                                                          && dut.t_valid && dut.t_atomic
+                                                          && dut.t_set != dut.issue_set);
+      read_beside_write_count <= read_beside_write_count + 32'(dut.t_valid && dut.t_atomic && !dut.need_read
+                                                               && dut.wr_pending[dut.t_half]
+                                                               && dut.wr_row[dut.t_half] != dut.t_row);
+      word_beside_word_count  <= word_beside_word_count + 32'(dut.t_valid && dut.t_atomic && dut.from_result
+                                                             && dut.d_word != dut.t_word);
       replay_count       <= replay_count + 32'(dut.t_valid && !dut.t_pass && !dut.t_slow);
       tag_forward_count  <= tag_forward_count + 32'(dut.issue_fire && dut.tw_pending);
       data_hold_count    <= data_hold_count + 32'(dut.d_valid && dut.issue_request && dut.data_hold);
@@ -1059,10 +1071,182 @@ module rma_bank_tb;
     end
   endtask
 
-  // Pass or fail by case, counted from the errors each one adds
+  // Directed bursts: the requests sent between the two calls must be taken
+  // in consecutive cycles
+  int unsigned accept_log [$];
+
+  task automatic begin_burst();
+    accept_log.delete();
+  endtask
+
+  task automatic end_burst(input string name, input int unsigned count);
+    wait_idle(name);
+    if (accept_log.size() != count) begin
+      $error("%s: %0d of %0d requests taken", name, accept_log.size(), count);
+      errors++;
+    end else if (accept_log[count - 1] - accept_log[0] != count - 1) begin
+      $error("%s: %0d requests taken over %0d cycles, expected one per cycle", name, count,
+             accept_log[count - 1] - accept_log[0] + 1);
+      errors++;
+    end
+  endtask
+
+  // One line of host memory against the model, after a flush of every port
+  task automatic compare_line(input string name, input logic [39:0] address);
+    logic [34:0] line;
+    line = address[39:5];
+    if (host_line(line) !== ref_mem[line]) begin
+      $error("%s: host memory line %h is %h, expected %h", name, line, host_line(line), ref_mem[line]);
+      errors++;
+    end
+  endtask
+
+  // R18: fetch-adds to line A, to line D of another set and to A again, one
+  // per cycle, with A dirty by port 0 and D clean. The second A must not
+  // take its tag row from the tag write register while D's hit check loads
+  // that register with D's set. Port 1's flush then writes A back, or its
+  // dirty bit was lost.
+  // With a decoy, D's set also holds line E with A's tag in A's way. A tag
+  // row taken from the wrong set then hits instead of missing, so the fault
+  // writes D's row into A's set rather than ending in a harmless replay.
+  task automatic case_tag_row_other_set(input logic [6:0] set, input bit decoy);
+    logic [39:0] line_a;
+    logic [39:0] line_d;
+    logic [39:0] line_e;
+    int unsigned hazards;
+    line_a = make_address(26'h1c1, set, 2'd0);
+    line_d = make_address(26'h1c2, set + 7'd1, 2'd0);
+    line_e = make_address(26'h1c1, set + 7'd1, 2'd0);
+    set_knobs(100, 100, 100, 100, 2, 2);
+
+    // Fills in this order put A and E in way 0 and D in way 1
+    if (decoy) begin
+      send(make_request(OP_ADD, 2'd2, line_e, 64'd1, 1'b0, 1'b0));
+    end
+    send(make_request(OP_ADD, 2'd2, line_d, 64'd1, 1'b0, 1'b0));
+    flush_all("R18 setup");
+    send(make_request(OP_ADD, 2'd0, line_a, 64'd1, 1'b0, 1'b0));
+    wait_idle("R18 setup");
+
+    hazards = tag_row_hazard_count;
+    begin_burst();
+    send(make_request(OP_ADD, 2'd1, line_a, 64'd2, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd0, line_d, 64'd3, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd0, line_a, 64'd4, 1'b1, 1'b0));
+    end_burst("R18 burst", 3);
+    if (tag_row_hazard_count == hazards) begin
+      $error("R18: the second A never issued beside D's tag row load");
+      errors++;
+    end
+
+    // Port 1 dirtied A only in the burst
+    flush_port(2'd1);
+    wait_idle("R18 flush of port 1");
+    if (!host_version.exists(line_a[39:5]) || host_version[line_a[39:5]] < last_mod[{2'd1, line_a[39:5]}]) begin
+      $error("R18: port 1's flush left its write of line A out of host memory");
+      errors++;
+    end
+
+    // Read back, write back and compare
+    send(make_request(OP_GET, 2'd3, line_a, '0, 1'b0, 1'b0));
+    send(make_request(OP_GET, 2'd3, line_d, '0, 1'b0, 1'b0));
+    if (decoy) begin
+      send(make_request(OP_GET, 2'd3, line_e, '0, 1'b0, 1'b0));
+    end
+    wait_idle("R18 read back");
+    flush_all("R18 end");
+    compare_line("R18", line_a);
+    compare_line("R18", line_d);
+    if (decoy) begin
+      compare_line("R18", line_e);
+    end
+  endtask
+
+  // R19: with A clean in way 0 and B dirty in way 1 of one set, fetch-adds
+  // to A, B and A of one word, one per cycle, then to B, A and A. In the
+  // second burst the last A takes its half from the first A's result while
+  // B's write is pending, and B's write must still reach the SRAM.
+  task automatic case_forwarded_read();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    int unsigned hazards;
+    line_a = make_address(26'h1d1, 7'd106, 2'd0);
+    line_b = make_address(26'h1d2, 7'd106, 2'd0);
+    set_knobs(100, 100, 100, 100, 2, 2);
+    send(make_request(OP_ADD, 2'd2, line_a, 64'd1, 1'b0, 1'b0));
+    flush_all("R19 setup");
+    send(make_request(OP_ADD, 2'd1, line_b, 64'd1, 1'b0, 1'b0));
+    wait_idle("R19 setup");
+
+    hazards = read_beside_write_count;
+    begin_burst();
+    send(make_request(OP_ADD, 2'd0, line_a, 64'd2, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd1, line_b, 64'd3, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd2, line_a, 64'd4, 1'b1, 1'b0));
+    end_burst("R19 burst A B A", 3);
+    begin_burst();
+    send(make_request(OP_ADD, 2'd3, line_b, 64'd5, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd0, line_a, 64'd6, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd1, line_a, 64'd7, 1'b1, 1'b0));
+    end_burst("R19 burst B A A", 3);
+    if (read_beside_write_count == hazards) begin
+      $error("R19: no forwarded read met a pending write of another row");
+      errors++;
+    end
+
+    // Read back: the word of each line from the SRAM, then both lines
+    send(make_request(OP_ADD, 2'd2, line_b, 64'd0, 1'b1, 1'b0));
+    send(make_request(OP_ADD, 2'd2, line_a, 64'd0, 1'b1, 1'b0));
+    wait_idle("R19 read back words");
+    send(make_request(OP_GET, 2'd3, line_a, '0, 1'b0, 1'b0));
+    send(make_request(OP_GET, 2'd3, line_b, '0, 1'b0, 1'b0));
+    wait_idle("R19 read back lines");
+    flush_all("R19 end");
+    compare_line("R19", line_a);
+    compare_line("R19", line_b);
+  endtask
+
+  // R20: fetch-adds to word 0, word 1 and word 0 of one half, one per cycle,
+  // in each half. The third fetches the first one's result only where the
+  // second kept the whole half.
+  task automatic case_result_half();
+    logic [39:0] line_a;
+    int unsigned hazards;
+    line_a = make_address(26'h1e1, 7'd107, 2'd0);
+    set_knobs(100, 100, 100, 100, 2, 2);
+    send(make_request(OP_ADD, 2'd0, line_a, 64'd1, 1'b0, 1'b0));
+    wait_idle("R20 setup");
+
+    hazards = word_beside_word_count;
+    for (int half = 0; half < 2; half++) begin
+      begin_burst();
+      send(make_request(OP_ADD, 2'd1, line_a + 40'(16 * half), 64'h10, 1'b1, 1'b0));
+      send(make_request(OP_ADD, 2'd2, line_a + 40'(16 * half + 8), 64'h200, 1'b1, 1'b0));
+      send(make_request(OP_ADD, 2'd3, line_a + 40'(16 * half), 64'h3000, 1'b1, 1'b0));
+      end_burst("R20 burst", 3);
+    end
+    if (word_beside_word_count - hazards < 4) begin
+      $error("R20: %0d of 4 atomics took the other word's result", word_beside_word_count - hazards);
+      errors++;
+    end
+
+    // Read back the line, write it back and compare
+    send(make_request(OP_GET, 2'd0, line_a, '0, 1'b0, 1'b0));
+    wait_idle("R20 read back");
+    flush_all("R20 end");
+    compare_line("R20", line_a);
+  endtask
+
+  // Pass or fail by case, counted from the errors each one adds. With
+  // +case=NAME only that case runs, after the first access.
+  string       selected;
   int unsigned cases_passed;
   int unsigned cases_failed;
   int unsigned case_errors;
+
+  function automatic bit wanted(input string name);
+    return selected == "" || selected == name;
+  endfunction
 
   task automatic begin_case();
     case_errors = errors;
@@ -1083,6 +1267,9 @@ module rma_bank_tb;
   // -------------------------------------------------------------------------
 
   initial begin
+    if (!$value$plusargs("case=%s", selected)) begin
+      selected = "";
+    end
     errors             = 0;
     quiet_flushes      = 0;
     host_reads         = 0;
@@ -1093,6 +1280,9 @@ module rma_bank_tb;
     queued_and_taken_count = 0;
     eviction_count     = 0;
     double_flush_count = 0;
+    tag_row_hazard_count    = 0;
+    read_beside_write_count = 0;
+    word_beside_word_count  = 0;
     cycle         = 0;
     host_hold     = 1'b0;
     latency_probe = 1'b0;
@@ -1105,84 +1295,111 @@ module rma_bank_tb;
     first_access("reset");
     end_case("access_after_reset");
 
-    begin_case();
-    case_two_ports_clean_line(2'd0, 2'd1);
-    case_two_ports_clean_line(2'd3, 2'd2);
-    end_case("r1_two_ports_clean_line");
+    if (selected == "") begin
+      begin_case();
+      case_two_ports_clean_line(2'd0, 2'd1);
+      case_two_ports_clean_line(2'd3, 2'd2);
+      end_case("r1_two_ports_clean_line");
 
-    begin_case();
-    case_replay();
-    end_case("r2_replay");
+      begin_case();
+      case_replay();
+      end_case("r2_replay");
 
-    begin_case();
-    case_stalled_flush();
-    end_case("r5_stalled_flush");
+      begin_case();
+      case_stalled_flush();
+      end_case("r5_stalled_flush");
 
-    begin_case();
-    case_dependent("same_word", 0);
-    end_case("dependent_same_word");
+      begin_case();
+      case_dependent("same_word", 0);
+      end_case("dependent_same_word");
 
-    begin_case();
-    case_dependent("same_half", 1);
-    end_case("dependent_same_half");
+      begin_case();
+      case_dependent("same_half", 1);
+      end_case("dependent_same_half");
 
-    begin_case();
-    case_dependent("two_halves", 3);
-    end_case("dependent_two_halves");
+      begin_case();
+      case_dependent("two_halves", 3);
+      end_case("dependent_two_halves");
 
-    begin_case();
-    case_dependent("two_lines", 2);
-    end_case("dependent_two_lines");
+      begin_case();
+      case_dependent("two_lines", 2);
+      end_case("dependent_two_lines");
 
-    begin_case();
-    case_one_cycle_hold();
-    end_case("other_set_one_cycle");
+      begin_case();
+      case_one_cycle_hold();
+      end_case("other_set_one_cycle");
 
-    begin_case();
-    case_lru();
-    end_case("lru_victim");
+      begin_case();
+      case_lru();
+      end_case("lru_victim");
 
-    begin_case();
-    case_other_way();
-    end_case("other_way_replay");
+      begin_case();
+      case_other_way();
+      end_case("other_way_replay");
 
-    begin_case();
-    case_throughput();
-    flush_all("directed end");
-    compare_memory("directed");
-    end_case("throughput");
+      begin_case();
+      case_throughput();
+      flush_all("directed end");
+      compare_memory("directed");
+      end_case("throughput");
 
-    begin_case();
-    case_issue_order();
-    end_case("issue_order");
+      begin_case();
+      case_issue_order();
+      end_case("issue_order");
 
-    begin_case();
-    case_random("random", 4000, 1'b1, 1'b1);
-    flush_all("random end");
-    compare_memory("random");
-    end_case("random_mix");
+      begin_case();
+      case_random("random", 4000, 1'b1, 1'b1);
+      flush_all("random end");
+      compare_memory("random");
+      end_case("random_mix");
 
-    // Reset in mid-traffic, then an access as soon as it is allowed
-    begin_case();
-    // The reset comes once a request is in the bank after 300 cycles. Flush
-    // walks can leave the bank empty at any one cycle.
-    case_random("before reset", 300, 1'b1, 1'b0);
-    repeat (300) @(posedge clk_core);
-    for (int wait_cycles = 0; wait_cycles < 2000 && expect_queue.size() == 0; wait_cycles++) begin
-      @(posedge clk_core);
+      // Reset in mid-traffic, then an access as soon as it is allowed
+      begin_case();
+      // The reset comes once a request is in the bank after 300 cycles. Flush
+      // walks can leave the bank empty at any one cycle.
+      case_random("before reset", 300, 1'b1, 1'b0);
+      repeat (300) @(posedge clk_core);
+      for (int wait_cycles = 0; wait_cycles < 2000 && expect_queue.size() == 0; wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      $display("reset with %0d requests waiting and %0d responses outstanding", send_queue.size(),
+               expect_queue.size());
+      if (expect_queue.size() == 0) begin
+        $error("reset_mid_traffic: no request in flight at the reset");
+        errors++;
+      end
+      apply_reset(3);
+      first_access("mid-traffic reset");
+      case_random("after reset", 1500, 1'b0, 1'b1);
+      flush_all("after reset end");
+      compare_memory("after reset");
+      end_case("reset_mid_traffic");
     end
-    $display("reset with %0d requests waiting and %0d responses outstanding", send_queue.size(),
-             expect_queue.size());
-    if (expect_queue.size() == 0) begin
-      $error("reset_mid_traffic: no request in flight at the reset");
+
+    // Findings of the pipeline model, each also run alone by +case=NAME
+    if (wanted("r18_tag_row_other_set")) begin
+      begin_case();
+      case_tag_row_other_set(7'd100, 1'b0);
+      case_tag_row_other_set(7'd102, 1'b1);
+      end_case("r18_tag_row_other_set");
+    end
+
+    if (wanted("r19_forwarded_read")) begin
+      begin_case();
+      case_forwarded_read();
+      end_case("r19_forwarded_read");
+    end
+
+    if (wanted("r20_result_half")) begin
+      begin_case();
+      case_result_half();
+      end_case("r20_result_half");
+    end
+
+    if (cases_passed + cases_failed == 1) begin
+      $error("rma_bank_tb: no case named %s", selected);
       errors++;
     end
-    apply_reset(3);
-    first_access("mid-traffic reset");
-    case_random("after reset", 1500, 1'b0, 1'b1);
-    flush_all("after reset end");
-    compare_memory("after reset");
-    end_case("reset_mid_traffic");
 
     $display("coverage: %0d replays, %0d issues past a tag write,", replay_count, tag_forward_count);
     $display("coverage: %0d data holds, %0d dirty evictions, %0d flush write-backs from sets with two dirty ways,",
@@ -1193,6 +1410,14 @@ module rma_bank_tb;
       $error("rma_bank_tb: %0d errors", errors);
     end
     $finish;
+  end
+
+  // Acceptance cycles of the directed bursts. This process comes last, so
+  // that the random streams of the others keep their seeds.
+  always @(posedge clk_core) begin
+    if (rst_n && req_valid && req_ready) begin
+      accept_log.push_back(cycle);
+    end
   end
 
 endmodule
