@@ -31,6 +31,8 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include tests/own_checks.mk
+include tests/layout_checks.mk
+include tests/unit/unit.mk
 
 # Protocol models, outside CI
 model:

@@ -2,14 +2,7 @@
 # clock_report.tcl : flat clock skew, insertion delay and crossings
 # ---------------------------------------------------------------------------
 
-set repository [file dirname [file dirname [file normalize [info script]]]]
-foreach file [lsort [glob $repository/flow/lib/*.tcl]] {
-  source $file
-}
-source $repository/flow/$design/setup.tcl
-
 set mode        $::env(CLOCK_MODE)
-set corner      $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 
 # ---------------------------------------------------------------------------
@@ -26,48 +19,13 @@ set crossing_cells  u_crossing.*
 # Flat design
 # ---------------------------------------------------------------------------
 
-# Both levels' final netlists, linked from Liberty alone with their
-# hierarchy, and each partition copy with its own parasitics. The
-# partition's Liberty view is not read, so that its instances take the
-# netlist's module.
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
-  if {![file exists $::env($name)]} {
-    error "$name: no file $::env($name)"
-  }
-}
-define_corners $corner
-foreach flavor $vt_flavors {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*]] 0]
-  }
-}
-foreach sram [list $data_sram $tag_sram] {
-  read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
-}
-read_verilog $::env(PARTITION_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design -hier $design
-
-read_spef $::env(TOP_SPEF)
-set copies {}
-foreach cell [get_cells *] {
-  if {[get_property $cell ref_name] eq $partition} {
-    lappend copies [get_full_name $cell]
-  }
-}
-if {[llength $copies] == 0} {
-  error "no instance of $partition in $design"
-}
-foreach copy [lsort $copies] {
-  read_spef -path $copy $::env(PARTITION_SPEF)
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
+set flat_corner $::env(CLOCK_CORNER)
+set flat_sdc    $::env(CLOCK_SDC)
+set flat_hooks  {}
 if {[info exists ::env(CLOCK_FAULT)]} {
-  source $::env(CLOCK_FAULT)
+  lappend flat_hooks $::env(CLOCK_FAULT)
 }
+source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 # ---------------------------------------------------------------------------
 # Arrivals
