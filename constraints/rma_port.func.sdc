@@ -18,6 +18,13 @@ set_clock_uncertainty -setup 66.7 [get_clocks clk_port]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The top delivers clk_core and clk_port from one pin through different
+# cells and trunks, whose OCV and balance leave them up to 20 ps apart at
+# the partition pins at FF in flat timing. Paths between the two clocks keep
+# that much more hold uncertainty.
+set_clock_uncertainty -hold 30 -from [get_clocks clk_core] -to [get_clocks clk_port]
+set_clock_uncertainty -hold 30 -from [get_clocks clk_port] -to [get_clocks clk_core]
+
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
