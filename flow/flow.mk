@@ -30,7 +30,7 @@ layout_env = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SD
              PARTITION_LEF=$(PARTITION_LEF) PARTITION_VIEWS=$(PLACED_VIEWS)
 
 # From the tree on, the top times the routed partition.
-routed_env = $(call layout_env,$(1)) PARTITION_VIEWS=$(PARTITION_VIEWS)
+routed_env = $(call layout_env,$(1)) PARTITION_VIEWS=$(PARTITION_VIEWS) ROUTED_REPAIR=$(ROUTED_REPAIR)
 
 # ---------------------------------------------------------------------------
 # Stages of one level
@@ -42,7 +42,7 @@ STAMP_INPUTS_$(1)_floorplan = $(NETLIST_$(1)) $(SDC_$(1)) $(wildcard constraints
 STAMP_INPUTS_$(1)_place     = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/place.tcl
 STAMP_INPUTS_$(1)_cts       = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/stages/cts.tcl
 STAMP_INPUTS_$(1)_route     = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/route.tcl
-STAMP_INPUTS_$(1)_eco       = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+STAMP_INPUTS_$(1)_eco       = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/eco.tcl $(ROUTED_REPAIR)
 STAMP_INPUTS_$(1)_finish    = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/finish.tcl
 
 $(BUILD)/stamps/$(1)_floorplan.sha: $(NETLIST_$(1)) $(SDC_$(1))
@@ -70,7 +70,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/stamps/$(1)_route.sh
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/stamps/$(1)_eco.sha
 	@mkdir -p $$(@D)/eco
 	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
-	  -log $$(@D)/eco/eco.log flow/$(1)/eco.tcl
+	  -log $$(@D)/eco/eco.log flow/stages/eco.tcl
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_eco.odb $(BUILD)/stamps/$(1)_finish.sha
 	@mkdir -p $$(@D)/final
@@ -189,14 +189,14 @@ clock_env      = $(call layout_env,meaux_rma) \
                  PARTITION_NETLIST=$(BUILD)/rma_port/6_final_timing.v PARTITION_SPEF=$(BUILD)/rma_port/6_final.spef \
                  CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/meaux_rma.$(1).sdc
 
-$(FLAT_DIR)/clock_%.pass: $(CLOCK_INPUTS) tests/clock_report.tcl $(FLOW_LIBRARY)
+$(FLAT_DIR)/clock_%.pass: $(CLOCK_INPUTS) tests/clock_report.tcl tests/flat_design.tcl $(FLOW_LIBRARY)
 	@mkdir -p $(@D)
 	$(call clock_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) CLOCK_REPORT=$(@D)/clock_$*.rpt \
 	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) -log $(@D)/clock_$*.log tests/clock_report.tcl
 	@touch $@
 
 # The report must fail on a partition whose clk_port trunk was made late.
-clock-report-fault: $(CLOCK_INPUTS) tests/clock_report.tcl tests/cases/clock_fault.tcl
+clock-report-fault: $(CLOCK_INPUTS) tests/clock_report.tcl tests/flat_design.tcl tests/cases/clock_fault.tcl
 	@mkdir -p $(FLAT_DIR)/fault
 	! $(call clock_env,func,SS) CLOCK_REPORT=$(FLAT_DIR)/fault/clock_func_SS.rpt \
 	  CLOCK_FAULT=tests/cases/clock_fault.tcl CLOCK_FAULT_EXPECTED=$(FLAT_DIR)/fault/expected \

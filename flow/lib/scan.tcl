@@ -325,8 +325,13 @@ proc stitch_scan_chains {chain_count exit_instance clock_order lockup_flavor bin
     set data_net [insert_lockup $previous_flop $data_net scan_lockup_${chain}_$lockups DLLx1_ASAP7_75t_$lockup_flavor]
     incr lockups
 
+    # The last latch stands at the partition pin that takes the chain on,
+    # since its half-cycle path to that pin is also timed in the functional
+    # mode, where the partition's view knows no scan enable.
     if {$exit_instance ne ""} {
       $exit_pin connect $data_net
+      lassign [pin_location $exit_pin] x y
+      [net_driver $data_net] setLocation [to_dbu $x] [to_dbu $y]
     } else {
       set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
       clear_port_drivers $port_net

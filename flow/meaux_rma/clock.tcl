@@ -41,43 +41,73 @@ foreach net $trunk_nets {
 }
 
 # ---------------------------------------------------------------------------
-# Own clk_core branch
+# Clock generator cells
 # ---------------------------------------------------------------------------
 
-# The clk_core pin keeps only the cells that derive the partition clocks:
-# the mux cells, the matching buffer and the divider flops. Every other
-# sink of the top, SRAMs included, moves to a branch of its own, whose root
-# is delayed later to meet the partitions' arrival.
-set port_net [[$block findBTerm clk_core] getNet]
+# The cells that derive the partition clocks: the mux cells, and behind them
+# the divider flops with their inverters and the matching buffer. They take
+# the clock cells' flavor, which shortens every partition clock by the same
+# cells. The matching buffer becomes a plain one, and delay buffers bring it
+# to the divider's clock-to-output later on.
 set keep {}
 foreach inst [$block getInsts] {
   if {[string match $clock_mux_cells [$inst getName]]} {
     lappend keep $inst {*}[driver_chain [$inst findITerm B1]]
   }
 }
+foreach inst $keep {
+  set master [[$inst getMaster] getName]
+  if {[string match *u_match_buffer* [$inst getName]]} {
+    set master $match_buffer_cell
+  }
+  set fast [string map [list _ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_SL] $master]
+  if {$fast ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
+
+# The clk_core pin's driver sees one root buffer, which gives the generator's
+# cells a sharp edge.
+set port_net [[$block findBTerm clk_core] getNet]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root [place_buffer $clock_pin_buffer clk_core_root $port_net [$port_net getITerms] \
+            [list [to_microns [$pin_box xMin]] [to_microns [$pin_box yMin]]]]
+set root_net [[$root findITerm Y] getNet]
+set_dont_touch [sta::db_inst_to_sta $root]
+set_dont_touch [get_nets [$port_net getName]]
+
+# ---------------------------------------------------------------------------
+# Own clk_core branch
+# ---------------------------------------------------------------------------
+
+# Every other sink of the root net, SRAMs included, moves to a branch behind
+# the partitions' mux, so that the top's registers follow the partitions'
+# clk_core in both modes. The branch is delayed later to meet the
+# partitions' arrival.
 set loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] ni $keep} {
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getInst] ni $keep && [$iterm getInst] ne $root && [$iterm isInputSignal]} {
     lappend loads $iterm
   }
 }
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set branch [place_buffer $branch_buffer clk_core_branch $port_net $loads \
-              [list [to_microns [$pin_box xMin]] [to_microns [$pin_box yMin]]]]
+set core_mux_cell [$block findInst u_clock_gen.u_core_mux.u_cell]
+set core_mux_net [[$core_mux_cell findITerm Y] getNet]
+set branch [place_buffer $branch_buffer clk_core_branch $core_mux_net $loads [pin_location [$core_mux_cell findITerm Y]]]
 set_dont_touch [sta::db_inst_to_sta $branch]
-set_dont_touch [get_nets [$port_net getName]]
+set_dont_touch [get_nets [$root_net getName]]
+set_dont_touch [get_nets [$core_mux_net getName]]
 foreach inst $keep {
   set_dont_touch [sta::db_inst_to_sta $inst]
 }
-puts "clk_core pin keeps [llength $keep] cells of the clock generator; [llength $loads] sinks move to its branch"
+puts "clk_core root keeps [llength $keep] cells of the clock generator; [llength $loads] sinks move to the branch"
 
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 
 # The tree builder takes the branch, clk_evt and clk_ring with the nets
-# behind their clock gates. The clk_core pin net, the generator's cells and
-# the trunks are dont_touch, so the divided clocks keep their early start.
+# behind their clock gates. The root, the generator's cells and the trunks
+# are dont_touch, so the divided clocks keep their early start.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]

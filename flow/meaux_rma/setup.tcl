@@ -127,26 +127,22 @@ set clock_mux_cells     u_clock_gen.*.u_cell
 set evt_mux_cell        u_clock_gen.u_evt_mux.u_cell
 set trunk_stages        {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set trunk_clearance     2.5
+set clock_pin_buffer    BUFx8_ASAP7_75t_SL
+set match_buffer_cell   BUFx4_ASAP7_75t_SL
 set branch_buffer       BUFx4_ASAP7_75t_SL
 set delay_buffer        BUFx4_ASAP7_75t_SL
 set clock_cells         [lsort -unique [concat $clock_buffers $clock_root_buffer $trunk_stages \
-                           $branch_buffer $delay_buffer]]
+                           $clock_pin_buffer $match_buffer_cell $branch_buffer $delay_buffer]]
 
 # Timing repair
-# The network inputs reach no register of the top, so their budgets count
-# from clk_port's ideal edge, and hold into the partitions' network pins
-# misses by about 270 ps at SS. These pins stay out of hold repair until
-# those budgets are settled.
 set timing_corners      {SS FF}
 set hold_margin         5
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_repair_skip {
-  u_port*/net_in_*        "network input budgets count from the ideal clk_port edge"
-  u_port*/net_out_credit  "network input budgets count from the ideal clk_port edge"
-  u_port*/net_peer_up     "network input budgets count from the ideal clk_port edge"
-}
+set hold_repair_skip    {}
 set setup_margin        0
 set eco_rounds          1
+set routed_repair       1
+set routed_repair_rounds 4
 set eco_repairs         {hold}
 
 # Routing

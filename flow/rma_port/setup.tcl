@@ -86,6 +86,7 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 set hold_repair_skip    {}
 set setup_margin        5
 set eco_rounds          2
+set routed_repair       0
 set eco_repairs         {design setup hold}
 
 # Routing

@@ -38,10 +38,15 @@ foreach {port cell} $case_port_buffers {
 }
 
 # Repair and legalize
-# A level may ask for buffer trees on ports under case analysis too, such
-# as scan_en, whose loads the repair leaves alone otherwise.
+# The repair leaves the loads of a net under case analysis alone, so the
+# case analysis on the ports with pin buffers is lifted while it runs, and
+# their nets get buffer trees. The constraints are read again behind it.
+foreach {port cell} $case_port_buffers {
+  unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -placement
 repair_design {*}$place_repair_options
+read_sdc $sdc_file
 detailed_placement
 
 # Setup at the slow corner with ideal clocks, so that the tree starts from

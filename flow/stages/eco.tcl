@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : port partition repair round on the routed database
+# eco.tcl : repair rounds on the routed database
 # ---------------------------------------------------------------------------
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -20,13 +20,19 @@ extract_for_timing $report_dir/route.spef
 report_corner_slacks $report_dir/slacks_before.rpt $timing_corners
 
 # Repair rounds
-# A round reroutes only the nets that it changed; two rounds are enough
-# for the few hold ends that extraction moves.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {![eco_round $report_dir $timing_corners $round]} {
-    break
+# A level may hand its rounds to the router's own repair, given as a hook
+# by make, which routes and extracts after each round and undoes a round
+# that loses. Otherwise a round reroutes only the nets that it changed.
+if {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+  extract_for_timing $report_dir/eco.spef
+} else {
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {![eco_round $report_dir $timing_corners $round]} {
+      break
+    }
+    extract_for_timing $report_dir/eco_$round.spef
   }
-  extract_for_timing $report_dir/eco_$round.spef
 }
 
 report_corner_slacks $report_dir/slacks_after.rpt $timing_corners
