@@ -85,7 +85,6 @@ module meaux_rma (
   // ---------------------------------------------------------------------------
 
   logic rst_core_sync_n;
-  logic phase_rst_n;
   logic clk_core_partition;
   logic clk_port;
   logic clk_evt;
@@ -100,9 +99,8 @@ module meaux_rma (
 
   rma_clock_gen u_clock_gen (
     .clk_core           (clk_core),
-    .rst_n              (rst_core_sync_n),
+    .rst_n              (rst_core_n),
     .scan_mode          (scan_mode),
-    .local_rst_n        (phase_rst_n),
     .clk_core_partition (clk_core_partition),
     .clk_port           (clk_port),
     .clk_evt            (clk_evt),
@@ -122,8 +120,8 @@ module meaux_rma (
   // rises every other cycle, and clk_evt rises with every second clk_port
   // rising edge. They clear at once on a core reset and are left out of the
   // scan chains.
-  always_ff @(posedge clk_core or negedge phase_rst_n) begin
-    if (!phase_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       port_phase_pin <= 1'b0;
       evt_phase_pin <= 1'b0;
     end else begin
@@ -133,7 +131,7 @@ module meaux_rma (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!phase_rst_n) begin
+    if (!rst_core_sync_n) begin
       evt_phase_last <= 1'b0;
     end else begin
       evt_phase_last <= evt_phase;

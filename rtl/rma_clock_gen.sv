@@ -6,7 +6,6 @@ module rma_clock_gen (
   input  logic clk_core,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic local_rst_n,
   output logic clk_core_partition,
   output logic clk_port,
   output logic clk_evt,
@@ -24,26 +23,23 @@ module rma_clock_gen (
   logic clk_core_matched;
 
   // Dividers
-  // The dividers wait one cycle after the local release, so that the first
-  // cycle with a divided edge at its end already carries a registered phase.
-  // clk_evt rises on the same clk_core edge as clk_port.
+  // The dividers wait one cycle after release, so that the first cycle with a
+  // divided edge at its end already carries a registered phase. clk_evt rises
+  // on the same clk_core edge as clk_port.
   assign port_divider_next = running ? ~port_divider : port_divider;
   assign evt_divider_next = (running & ~port_divider) ? ~evt_divider : evt_divider;
 
   // Local reset
   // The dividers are clocked at the clk_core pin, hundreds of ps ahead of the
-  // core registers that synchronize the reset, so the synchronized reset is
-  // taken once more by a flop beside the dividers. It asserts with rst_n and
-  // releases one clk_core cycle after it. The phase pin registers take it
-  // too, so that they start with the phases.
+  // core registers, so the core reset is synchronized again beside them
+  // rather than taken from the core's synchronizer across the die.
+  logic local_rst_n;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      local_rst_n <= 1'b0;
-    end else begin
-      local_rst_n <= 1'b1;
-    end
-  end
+  rma_reset_sync u_reset_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .rst_sync_n (local_rst_n)
+  );
 
   // These flops are not scanned. Their asynchronous reset stops both divided
   // clocks low as soon as the core reset asserts.
