@@ -173,4 +173,41 @@ lassign [delay_net [[[$branch findITerm Y] getNet] getName] $delay_buffer branch
 set_dont_touch [sta::db_inst_to_sta $branch]
 puts [format "branch balance: partition registers after the top's by %.1f ps, then %.1f ps with %d delay buffers" \
         $gap_before $gap_after $count]
+
+# Where the top's own tree is the longer one, both trunks get the same delay
+# buffers behind their first stage, which keeps their balance. They are the
+# first stage's cell, since they drive its load.
+proc trunk_gap {} {
+  return [expr {-[branch_gap]}]
+}
+set trunk_root [[$block findInst clk_core_trunk_0_] findITerm Y]
+set port_root [[$block findInst clk_port_trunk_0_] findITerm Y]
+foreach iterm [list $trunk_root $port_root] {
+  unset_dont_touch [sta::db_inst_to_sta [$iterm getInst]]
+  unset_dont_touch [get_nets [[$iterm getNet] getName]]
+}
+set trunk_delay_buffer [lindex $trunk_stages 0]
+lassign [delay_net [[$trunk_root getNet] getName] $trunk_delay_buffer core_trunk_delay trunk_gap] gap_before gap_after count
+for {set index 0} {$index < $count} {incr index} {
+  set_dont_touch [insert_buffer -buffer_cell $trunk_delay_buffer -net [[$port_root getNet] getName] \
+                    -buffer_name port_trunk_delay_$index -net_name port_trunk_delay_${index}_net]
+}
+foreach iterm [list $trunk_root $port_root] {
+  set_dont_touch [sta::db_inst_to_sta [$iterm getInst]]
+  set_dont_touch [get_nets [[$iterm getNet] getName]]
+}
+puts [format "trunk delay: the top's registers after the partitions' by %.1f ps, then %.1f ps with %d delay buffers on each trunk" \
+        $gap_before $gap_after $count]
 report_clock_latency -include_internal_latency -scenes $corner
+
+# ---------------------------------------------------------------------------
+# Scan enable trees
+# ---------------------------------------------------------------------------
+
+# The tree builder moves clock gates to their registers, away from the
+# scan_en tree that placement built for their test enables. Those nets are
+# repaired again with the case analysis lifted.
+foreach {port cell} $case_port_buffers {
+  unset_case_analysis [get_ports $port]
+}
+repair_design

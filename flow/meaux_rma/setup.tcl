@@ -142,7 +142,7 @@ set hold_repair_skip    {}
 set setup_margin        0
 set eco_rounds          1
 set routed_repair       1
-set routed_repair_rounds 4
+set routed_repair_rounds 8
 set eco_repairs         {hold}
 
 # Routing
@@ -158,6 +158,7 @@ set eco_repairs         {hold}
 # that it gives sharper edges against crosstalk over the partitions.
 set route_iterations    100
 set route_adjustment    0
+set route_retries       3
 set route_repairs       {}
 
 # Finish

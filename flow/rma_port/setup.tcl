@@ -92,6 +92,7 @@ set eco_repairs         {design setup hold}
 # Routing
 set route_iterations    100
 set route_adjustment    0
+set route_retries       3
 set route_repairs       {design setup hold}
 
 # Finish

@@ -44,7 +44,13 @@ if {[llength $route_repairs] > 0} {
 }
 
 # Detailed route
+# A route that stops short of zero markers is taken up again with another
+# seed, which lets the router work on the same layout anew.
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+for {set retry 1} {$retry <= $route_retries && [drc_markers $report_dir/drc.rpt] > 0} {incr retry} {
+  puts "detailed route: [drc_markers $report_dir/drc.rpt] markers, retry $retry"
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -or_seed $retry
+}
 set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
 puts "antenna check: $antenna_faults nets"
 
