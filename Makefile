@@ -46,20 +46,36 @@ clean:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF      ?= signoff
+SIGNOFF       ?= signoff
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-rma_port signoff-meaux_rma
-signoff: signoff-meaux_rma
+# make signoff builds both levels to GDS, runs the sign-off of the partition
+# and then of the top, and then the own checks. Every step runs to its end,
+# and the target fails if any step failed.
+SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma four-state scan-shift floorplan-check \
+                 floorplan-check-fault utilization-check utilization-check-fault clock-report \
+                 clock-report-fault layout-checks unit-bank unit-bank-fault
+
+.PHONY: signoff-rma_port signoff-meaux_rma signoff-layouts
+signoff: signoff-layouts
+	@pass=0; fail=0; failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "PASS $$step"; \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed:$$failed"; test $$fail -eq 0
+
+signoff-layouts: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds) views
 signoff-rma_port: $(BUILD)/rma_port/6_final.gds views
-	$(SIGNOFF) run signoff/rma_port.toml
-signoff-meaux_rma: signoff-rma_port $(BUILD)/meaux_rma/6_final.gds
-	$(SIGNOFF) run signoff/meaux_rma.toml
+	$(SIGNOFF) run signoff/rma_port.toml $(SIGNOFF_FLAGS)
+signoff-meaux_rma: $(BUILD)/meaux_rma/6_final.gds
+	$(SIGNOFF) run signoff/meaux_rma.toml $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_CHECKS    := lock,design,bench,mutants
+CI_CHECKS    := lock,design,bench,coverage,mutants
 CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
                 ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
 
