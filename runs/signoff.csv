@@ -10,7 +10,7 @@ rma_port,exceptions,9
 rma_port,hold_slack_ns,0.002802
 rma_port,max_delays_ns,1.111
 rma_port,period_ns,1.111
-rma_port,power_mw,4.09572
+rma_port,power_mw,4.07514
 rma_port,setup_slack_ns,0.038356
 rma_port,synth_cells,25297
 rma_port,timed_endpoints,55461
