@@ -124,13 +124,15 @@ proc register_clocks {} {
 }
 
 # A flop whose data comes straight from a register of another clock is
-# taken for the first stage of a synchronizer.
+# taken for the first stage of a synchronizer. A hardened partition is a
+# register of every clock it takes, and drives its outputs from its own
+# registers, so its pins start no crossing here.
 proc first_stages {flops clocks} {
   set found {}
   foreach flop $flops {
     set name [$flop getName]
     set driver [net_driver [pin_net $flop D]]
-    if {$driver eq "NULL" || ![dict exists $clocks $name]} {
+    if {$driver eq "NULL" || ![dict exists $clocks $name] || [[$driver getMaster] isBlock]} {
       continue
     }
     set driver_name [$driver getName]

@@ -135,8 +135,11 @@ set clock_cells         [lsort -unique [concat $clock_buffers $clock_root_buffer
                            $clock_pin_buffer $match_buffer_cell $branch_buffer $delay_buffer]]
 
 # Timing repair
+# Hold into a partition is timed here by its view, and came out 5.5 ps
+# worse in flat timing (a crossing register at FF), so the top keeps a
+# wider hold margin than the partition.
 set timing_corners      {SS FF}
-set hold_margin         5
+set hold_margin         12
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_repair_skip    {}
 set setup_margin        0
