@@ -71,10 +71,40 @@ lib  = { slow = "build/rma_port/views/rma_port_SS.lib", typical = "build/rma_por
 
 # Scan added by the flow
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_port0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan; each top chain passes the top's flops before it reaches u_port0's scan_in, which the partition reads only with scan_en high"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain and at each chain's end"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_evt_n", "rst_ring_n"]
+to     = ["u_reset_sync.stage", "u_reset_sync.rst_sync_n", "u_clock_gen.u_reset_sync.stage",
+          "u_clock_gen.u_reset_sync.rst_sync_n", "u_event_port.u_evt_reset_sync.stage",
+          "u_ring_node.u_reset_sync.stage", "u_ring_node.u_reset_sync.rst_sync_n"]
+reason = "reset pins, asynchronous to every clock, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_port_n", "rst_ring_n"]
+to     = ["u_port*.rst_core_n", "u_port*.rst_port_n", "u_port*.rst_ring_n"]
+reason = "reset pins into the partitions, each of which synchronizes them in two-flop chains that its own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.snapshot_request", "u_ring_node.snapshot_ack"]
+reason = "request and acknowledge of the status snapshot between clk_core and clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.snapshot"]
+reason = "status snapshot, held while its request crosses and loaded into the ring side on the synchronized request"
 
 # Directed bench of corner cases
 [[extra_bench]]
