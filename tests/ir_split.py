@@ -26,7 +26,7 @@ def share_of(limits_file):
 
 
 # Worst drop of each rail in one level's run, or the reason it can't be read.
-# Each supply net is an item of the ir check, named by the net, whose text
+# Each supply net is an item of the ir check, named drop/NET, whose text
 # starts with the drop in percent. The level's ir_drop_pct figure must equal
 # the worst of them, so that a text read wrongly shows.
 def level_drops(level, run_dir, rails):
@@ -51,7 +51,7 @@ def level_drops(level, run_dir, rails):
     problems = []
     items = {item.get("name"): item for item in check.get("items", []) if isinstance(item, dict)}
     for rail in rails:
-        item = items.get(rail)
+        item = items.get(f"drop/{rail}")
         if item is None:
             problems.append(f"{level}: no ir item for {rail}")
             continue
@@ -61,7 +61,10 @@ def level_drops(level, run_dir, rails):
             continue
         drops[rail] = float(match.group(1))
 
+    # The check's own figures carry their value in a table; the run's are plain.
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if figure is None:
         problems.append(f"{level}: no ir_drop_pct figure")
     elif len(drops) == len(rails) and abs(float(figure) - max(drops.values())) > TOLERANCE_PCT:

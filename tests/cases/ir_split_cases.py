@@ -5,8 +5,8 @@
 
 # The folders under tests/cases/ir_split are written by this script. Each
 # case holds a report.json for each level, in the form that ir_split.py
-# reads: one ir item for each rail, named by the net, with the drop in
-# percent at the start of its text.
+# reads and sign-off writes: one ir item for each rail, named drop/NET, with
+# the drop in percent at the start of its text.
 
 import json
 import os
@@ -35,9 +35,9 @@ def run_report(case, level, rails):
     items = []
     for rail, drop in rails.items():
         items.append({
-            "name": rail,
+            "name": f"drop/{rail}",
             "status": "pass" if drop <= LIMITS[level] else "fail",
-            "text": f"{drop:.2f}% ({drop * SUPPLY_MV / 100:.1f} mV) of the supply, limit {LIMITS[level]:g}%",
+            "text": f"{drop:.5f} % (at most {LIMITS[level]:g}), {drop * SUPPLY_MV / 100:.2f} mV at _0001_ (10.0, 20.0)",
         })
     worst = WRONG_FIGURE.get((case, level), max(rails.values()))
     return {
@@ -51,7 +51,8 @@ def run_report(case, level, rails):
             "ir": {
                 "status": "pass" if all(item["status"] == "pass" for item in items) else "fail",
                 "items": items,
-                "figures": figures(worst),
+                "figures": {name: {"value": value, "recorded": False, "scale": None}
+                            for name, value in figures(worst).items()},
                 "notes": [],
             },
         },
