@@ -215,20 +215,27 @@ counted as a scan flop (SDFHx1, 0.36 um2), a hold buffer for a tenth of the
 scan flops and the taps, divided by 0.58. The top's height is the larger of
 what 52% needs for its own cells, SRAMs, taps and five hold buffers per SRAM
 input, and what the partition row, the crossbar strip and the bank columns
-need; its width is twice its height. The outlines of the first routed runs
-are listed below (runs 04 and 07).
+need; its width is twice its height. Cores are 1.08 um inside the die on every
+side. The frozen outlines, derived so by the floorplan scripts from the scan
+netlists of the frozen RTL, are listed below.
 
-===========  =====================  ======================  ======================================
-Level        Die (um)               Core (um)               Drawn from
-===========  =====================  ======================  ======================================
-Partition    100.116 x 100.170      97.956 x 98.010         25,312 cells, 10,821 flops
-Top          528 x 264              notched L               the partition row and a 30 um crossbar strip
-===========  =====================  ======================  ======================================
+===========  =======================  ========================  =============================================
+Level        Die (um)                 Core (um)                 Derived from
+===========  =======================  ========================  =============================================
+Partition    100.116 x 100.170        97.956 x 98.010           5,420.8 um2 of cells with 10,813 scan flops,
+             (10,028.6 um2)                                     78.8 um2 of hold buffers and 62.0 um2 of taps
+                                                                at 58%
+Top          530.280 x 265.140, the   528.120 x 262.980, the    the partition row and a 30 um crossbar strip
+             top-right 265.140 x      notch's inner corner at   (264.66 um of height), above the 237.79 um
+             132.570 notched out      (264.060, 131.490)        that 52% of its own cells needs
+             (105,448.8 um2)
+===========  =======================  ========================  =============================================
 
 Routing needed a crossbar strip of 30 um rather than the 14 um minimum (strips
 of 15, 20 and 26 um left 4,102, 1,072 and up to 2,707 router markers), so the
-top's outline follows the partition row and that strip, and its 44,220 cells
-fill 39.2% of it.
+top's outline follows the partition row and that strip, and its own cells fill
+less of it than 52%. Repairs, hold buffers and the clock trees fill the
+partition beyond 58%. The figures of each layout stand in ``runs/``.
 
 6.3 Placement from the data flow
 --------------------------------

@@ -18,6 +18,10 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 05   meaux_rma     550105d    routing          -286    -84,803    -153    16        open   --
 06   meaux_rma     f3f6636    placement        +56     0          --      --        --     --
 07   meaux_rma     370cc08    routing          -135    -28,591    -118    0         0      --
+08   meaux_rma     1462c46    routing          0       0          +5      0         0      --
+08   meaux_rma     6a6bbc8    routing          0       0          +11     0         0      --
+09   rma_port      4994116    sign-off         +38     0          +2.8    0         0      6,019
+09   meaux_rma     6a6bbc8    sign-off         -0.2    -0.2       +3.3    0         0      12,353
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -26,3 +30,7 @@ WNS is the top's estimate. Run 05's figures are the flow's own reports, not
 sign-off's; its placed misses are all at the ``scan_out`` pins. Run 06
 is the top's placement after the ``scan_out`` budget changed (recorded in run
 05).
+
+Runs 08 are the flow's own reports; runs 09 are sign-off's. The top's area in
+run 09 is sign-off's cell area of its own cells, without the SRAMs and the
+partitions.

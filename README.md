@@ -8,19 +8,28 @@ atomics touch in four cache banks of 8 KB each. It is implemented in ASAP7 at
 900 MHz as a top level, `meaux_rma`, with 12 SRAMs, and four copies of a
 hardened port partition, `rma_port`.
 
-![Top level after placement (run 06): SRAM columns upper left, crossbar band, the four partitions along the bottom](doc/images/meaux_rma_place.png)
+![Top level after routing (run 09 layout): SRAM columns upper left, crossbar band, the four partitions along the bottom](doc/images/meaux_rma_route.png)
 
-**Not signed off.** The partition has had one whole sign-off run (run 04),
-whose timing, electrical and mutant misses are fixed since; its record row
-and a second whole run are still to come. The
-top level is placed, routed and streamed to GDS, but misses setup and hold in
-the flow's own reports and has not had a whole sign-off run. The figures below
-come from the runs in `runs/` named in each row: run 04 (partition, commit
-`e391b72` with the flow of `550105d`), run 05 (top, commit `550105d`), run 06
-(top placement, commit `f3f6636`), run 07 (top routing and flat clock
-report, commit `370cc08`), the bench figures of sign-off's bench check,
-and a CI run of commit `f929906` in a clean clone (function checks and mutants
-at both levels).
+**Not signed off.** The partition passes its whole sign-off (SIGNOFF PASS,
+26 checks, run 09). The top has been routed clean and streamed to GDS, and
+its first whole sign-off run is recorded in run 09 with the misses listed in
+`signoff/pending`. The RTL is frozen at commit `222f98b` (section below).
+The figures below come from these runs: run 04 (first partition sign-off),
+run 08 (top layout at commit `1462c46`, flow reports, flat clock report and
+flat timing), run 09 (whole sign-off runs: partition on the layout of
+`4994116` with the RTL of `222f98b`; top at commit `6a6bbc8`), and sign-off's
+bench check for the bench figures.
+
+## RTL freeze
+
+The RTL is frozen at commit `222f98b`. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+frozen outlines are derived in `doc/plan.rst` (section 6.2):
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `rma_port` | 100.116 x 100.170 (10,028.6 um2) | 97.956 x 98.010 |
+| `meaux_rma` | 530.280 x 265.140 with the top-right 265.140 x 132.570 notched out (105,448.8 um2) | 528.120 x 262.980, notch's inner corner at (264.060, 131.490) |
 
 ## Targets and results
 
@@ -29,59 +38,64 @@ record in `runs/` or the check that made the figure.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | met at every mode and corner | +56 ps placed; -135 ps, 839 endpoints routed (flow report) | 04, 06, 07 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | met | -118 ps, on the network input pins (flow report) | 04, 07 |
-| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | early sdc check passes | 04, CI |
-| Utilization | partitions 58%, top 52% | 58.5% placed, 64.2% routed (62.8% in run 07) | 39.2% routed | 04, 07 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +38.4 ps (every mode and corner met) | -0.2 ps at one crossbar register, func SS; met in shift | 09 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.8 ps at FF | met in every mode and corner | 09 |
+| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | sdc check passes | 09 |
+| Utilization | partitions 58%, top 52% | 59.4% placed, 63.1% routed | 37.3% placed, 39.7% routed, of its core outside the partitions | 09 |
 | Channels between partitions | at most 10 um | -- | 8.05 um | 05 |
-| SLVT share | at most 25% of cells | 2.6% routed | 2.5% routed | 07 |
-| Skew within each domain | 100 ps | 19.5 ps | flat, func SS: clk_core 77.6, clk_port 16.5 ps; shift SS: clk_core 180.4 ps (fails) | 04, 07 |
-| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | 231 ps inside the partition | flat, func SS: clk_core 658.8 ps (fails), clk_port 647.1 ps | 04, 07 |
-| clk_core against clk_port at crossing registers | within 50 ps | worst pair 15.8 ps over the four copies, func SS (flat) | | 07 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.14% | not run | 04 |
+| SLVT share | at most 25% of cells | 2.7% | 2.5% own cells, 2.6% whole design | 09 |
+| Skew within each domain | 100 ps | 15.7 ps | flat, clk_core 62 ps in func and in shift, clk_port 18 ps (SS) | 09 |
+| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | 203 ps inside the partition | flat, func SS: clk_core 515 ps, clk_port 502 ps | 09 |
+| clk_core against clk_port at crossing registers | within 50 ps | worst pair 20.7 ps over the four copies (func SS), 37.0 ps (shift SS), flat | | 09 |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.17% | 0.91%; with the partition 1.07% at worst (VSS) | 09 |
 | Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | bench |
 | Requests per 1000 clk_port cycles | at least 1000 | 1000 | | bench |
 | Fetch-hit latency | at most 10 clk_port cycles | 8 | | bench |
-| Cells | 23,000 per partition, 19,000 top | 25,312 (depth 32) | 44,220 own | 01, 03 |
-| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | bench passes | 04 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 with the directed bench (24 and 15 with the main bench alone) | 28 of 30, 19 of 20 with the directed bench (23 and 18 alone) | CI |
-| DRC, LVS, routing | clean | clean | router markers 0 (flow report); sign-off not run | 04, 07 |
+| Cells | 23,000 per partition, 19,000 top | 25,297 (depth 32) | 44,220 own (run 03) | 09, 03 |
+| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 09 |
+| Mutants | 26 of 30, 14 of 20 in control | pass with the directed bench; the main bench alone catches 24 of 30 | pass with the directed bench; the main bench alone catches 23 of 30 | 09 |
+| DRC, LVS, routing | clean | clean | clean | 09 |
 
 ## Open items
 
 What is not yet met is listed below. The sign-off command's open items stand
 in `signoff/pending`.
 
-- **Partition sign-off.** Run 04's misses are fixed and checked with
-  `--only`, but no second whole run, and no run with `--record`, has been
-  made, so `runs/signoff.csv` does not exist yet.
+- **Top electrical.** Sign-off counts 166 slew faults at SS (run 09): test
+  enables of clock gates that the tree builder moved away from the `scan_en`
+  tree (up to 774 ps), and long data and network input nets, most within
+  40 ps of the 320 ps limit. The network input pins stand right under the
+  partition pins that they feed, so their buffers stand above the
+  partitions. A band of rows under the partitions cleared those slews but
+  left the detailed route with 255 to 488 markers, and was taken out (run 08).
+- **Top setup.** One crossbar register misses setup by 0.2 ps at SS (run 09).
+- **Flat timing.** In the functional mode at SS two `scan_in` ports miss
+  setup by up to 10.9 ps when their budget counts from the flat design's mean
+  clk_core arrival; the top's own timing meets them (run 09).
 - **Mutants at a release.** Both levels pass the mutants check only with the
   directed bench (`tb/meaux_rma_directed_tb.sv`), which does not count at a
   release; the main bench alone catches 24 and 23 of 30.
-- **Top timing.** The top misses setup by 135 ps (the crossbar's long wires)
-  and hold by 118 ps (the network input pins, whose budgets count from the
-  ideal clk_port edge) in the flow's own reports (run 07).
-- **Clock targets.** clk_core insertion is 659 ps against 600 at SS, and its
-  skew in shift mode is 180 ps against 100, because the partitions' clk_core
-  skips the matching buffer there while the top's branch keeps its delay
-  buffers (run 07).
-- **Top sign-off.** No whole sign-off run of the top has been made, so its
-  DRC, LVS, IR drop, crossing report and clock figures are not measured.
-- **Utilization.** The top is at 39.2% against 52%: its outline follows the
+- **A run that hangs under the mutants check's reading of the RTL.** With the
+  RTL as the mutants check reads it, `test=random` hangs at seed 12 (one
+  response too many, egress credits held) and, with the RTL of `9cd7311`, at
+  seed 2; the same runs pass on the RTL in the bench check, at gate level,
+  and over 64 other initial states. Seed 12 is not among the bench's runs.
+  The cause is not found.
+- **Utilization.** The top is at 39.7% against 52%: its outline follows the
   partition row and a 30 um crossbar strip, which routing needed. The
-  partition is at 62.8% after the tree, hold buffers and repairs, against 58%.
-- **Sizes.** The partition is 25,312 cells at the smallest accepted source
+  partition is at 63.1% after the tree, hold buffers and repairs (59.4%
+  placed), against 58%.
+- **Sizes.** The partition is 25,297 cells at the smallest accepted source
   table depth, 10% over the planned 23,000, and the top's own logic is 44,220
   cells against a planned 19,000 (run 01 and run 03 give the causes).
 - **Locked limits.** `cells` in both locked limits files is twice the
   specification's planned size (46,000 and 38,000 against 23,000 and 19,000),
-  so sign-off's size check allows 1.5 times the doubled figure.
+  so sign-off's size check allows three times the plan.
 - **Models.** The message model keeps one open fault of the plan as written
   (`make -C model open`), closed in the RTL by a bank that takes no request
-  while a get or put is in progress; three pipeline findings have no directed
-  RTL case yet (`doc/design_review.rst`, R18 to R20).
-- **Flat timing** across both levels has been read only through the clock
-  report; no sign-off run of the top exists.
+  while a get or put is in progress. The exact sequences of review findings
+  R18 and R19 pass on faulty RTL copies; longer variants in the bank unit
+  bench catch them (`doc/design_review.rst`).
 
 ## Layout of the repository
 
@@ -89,7 +103,7 @@ in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, directed testbench, reference model and partner models |
-| `tests/` | unit benches, own checks (four-state, scan shift, floorplan, utilization, clock report) and their test inputs in `tests/cases/` |
+| `tests/` | unit benches, own checks (four-state, scan shift, floorplan, utilization, clock report, flat timing, SLVT share, IR split) and their test inputs in `tests/cases/` |
 | `model/` | Murphi models of the protocol and of the bank pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, by level |
@@ -108,9 +122,19 @@ missing. Every result is written under `build/`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, and the floorplan checks |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, and the floorplan checks |
 | `make synth` | synthesis of both levels |
 | `make place`, `make route`, `make gds`, `make views` | the layout stages of both levels, and the partition's abstract and timing views |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and every own check below; it fails if any step failed |
 | `make own-checks` | four-state reset run and scan shift through every chain |
-| `make signoff` | every level from RTL to GDS, then the whole sign-off of the partition and of the top |
+| `make clock-report` | flat clock skew, insertion delay and the crossing report, per mode and corner |
+| `make layout-checks` | flat timing in every mode at SS and FF, SLVT share and IR split, each with its fault case |
+| `make floorplan-check`, `make utilization-check` | floorplan, scan and utilization targets, each with its fault case |
+| `make unit-bank`, `make unit-bank-fault` | the bank unit bench, with the review cases R18 to R20, and those cases on faulty copies |
 | `make model` | the protocol models, outside CI |
+
+The sign-off command `signoff` is a tool the project needs; the project
+writes no copy or wrapper of its checks. The own checks stand in for the
+targets it does not measure: flat timing, clock skew and insertion delay at
+the top, the crossing report, utilization, SLVT share, the IR split, scan
+shift and the four-state reset run.
