@@ -264,7 +264,8 @@ cell as the divided clocks and a buffer that matches the divider flop's clock
 to output; in shift mode that buffer is skipped, as the divider flops are. The
 two trunks from ``rma_clock_gen`` to the partitions are built by script with
 the same cells and layers. The top's own clk_core registers and the SRAMs hang
-on a separate branch. The insertion delay from the ``clk_core`` pin is at most
+on a separate branch, which starts behind the partitions' mux so that it
+follows them in both modes. The insertion delay from the ``clk_core`` pin is at most
 600 ps for clk_core and 710 ps for the divided clocks, with the partitions'
 trees counted, and skew within each domain is at most 100 ps.
 
