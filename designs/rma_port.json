@@ -86,7 +86,9 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=sweep",
-      "+test=ring"
+      "+test=ring",
+      "+test=directed",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

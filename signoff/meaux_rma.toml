@@ -105,10 +105,3 @@ reason = "request and acknowledge of the status snapshot between clk_core and cl
 scheme = "qualified"
 from   = ["u_ring_node.snapshot"]
 reason = "status snapshot, held while its request crosses and loaded into the ring side on the synchronized request"
-
-# Directed bench of corner cases
-[[extra_bench]]
-top      = "meaux_rma_directed_tb"
-files    = ["tb/rma_host_memory.sv", "tb/rma_transport_partner.sv", "tb/rma_event_consumer.sv",
-            "tb/meaux_rma_directed_tb.sv"]
-plusargs = ["+test=directed", "+test=resets", "+test=scan"]

@@ -121,14 +121,3 @@ reason = "request and acknowledge of the status snapshot between clk_core and cl
 scheme = "qualified"
 from   = ["u_ring_node.snapshot"]
 reason = "status snapshot, held while its request crosses and loaded into the ring side on the synchronized request"
-
-# Directed bench of corner cases
-[[extra_bench]]
-top      = "meaux_rma_directed_tb"
-files    = ["rtl/rma_sram_data.sv", "rtl/rma_sram_tag.sv", "rtl/rma_bank_alu.sv",
-            "rtl/rma_bank_data.sv", "rtl/rma_bank_lru.sv", "rtl/rma_bank_queue.sv",
-            "rtl/rma_bank_response.sv", "rtl/rma_bank.sv", "rtl/rma_crossbar.sv",
-            "rtl/rma_host_port.sv", "rtl/rma_event_port.sv", "rtl/rma_clock_gen.sv",
-            "rtl/meaux_rma.sv", "tb/rma_host_memory.sv", "tb/rma_transport_partner.sv",
-            "tb/rma_event_consumer.sv", "tb/meaux_rma_directed_tb.sv"]
-plusargs = ["+test=directed", "+test=resets", "+test=scan"]

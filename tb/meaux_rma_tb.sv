@@ -286,6 +286,10 @@ module meaux_rma_tb;
   localparam int REGION_FLAG    = 4;
   localparam int REGION_SCRATCH = 5;
   localparam int REGION_DIRECT  = 6;
+  localparam int REGION_ZERO    = 0;
+  localparam int REGION_COMPARE = 11;
+  localparam int REGION_LRU     = 12;
+  localparam int REGION_LINES   = 13;
   localparam int ERROR_LIMIT    = 30;
 
   rma_ref_model model;
@@ -314,8 +318,14 @@ module meaux_rma_tb;
   int      host_base          = 0;
   int      write_count [bit [34:0]];
 
+  // Host writes in order of acceptance
+  logic [33:0]  write_log_block [$];
+  logic [63:0]  write_log_enable [$];
+  logic [511:0] write_log_data [$];
+
   // Address allocation
   int      fresh_next   = 0;
+  int      line_next [4] = '{0, 0, 0, 0};
   int      flag_next    = 0;
   bit      source_used [int];
 
@@ -336,6 +346,12 @@ module meaux_rma_tb;
   bit      gen_stop               = 0;
   int      traffic_running        = 0;
   bit [36:0] shared_words [$];
+  int      steps_running          = 0;
+
+  // Puts that a port reset may drop whole
+  bit [34:0]    either_block [$];
+  logic [255:0] either_before [$];
+  logic [255:0] either_after [$];
 
   // Figures
   int      figure_latency    = -1;
@@ -468,7 +484,9 @@ module meaux_rma_tb;
     while (u_host.write_addr.size() > 0) begin
       address = u_host.write_addr.pop_front();
       be      = u_host.write_be.pop_front();
-      void'(u_host.write_data.pop_front());
+      write_log_block.push_back(address);
+      write_log_enable.push_back(be);
+      write_log_data.push_back(u_host.write_data.pop_front());
       upper = be[63:32] != 0;
       block = u_host.read_block(address);
       if (write_count.exists({address, upper}))
@@ -551,8 +569,8 @@ module meaux_rma_tb;
     if (host_rsp_ready !== 1'b0) fail("host_rsp_ready not low in core reset");
     if (host_restart !== 1'b1)   fail("host_restart not high in core reset");
     if (evt_valid !== 1'b0)      fail("evt_valid not low in core reset");
-    if (clk_port_phase !== 1'b0) fail("clk_port_phase not low in core reset");
-    if (clk_evt_phase !== 1'b0)  fail("clk_evt_phase not low in core reset");
+    if (clk_port_phase !== scan_mode) fail("clk_port_phase not equal to scan_mode in core reset");
+    if (clk_evt_phase !== scan_mode)  fail("clk_evt_phase not equal to scan_mode in core reset");
     if ({net3_in_credit, net2_in_credit, net1_in_credit, net0_in_credit} !== 4'b0)
       fail("in_credit not low in core reset");
     if ({net3_out_valid, net2_out_valid, net1_out_valid, net0_out_valid} !== 4'b0)
@@ -608,7 +626,10 @@ module meaux_rma_tb;
       check_known_outputs();
 
       // Divided clock phases
-      if (phase_check_on) begin
+      if (phase_check_on && scan_mode) begin
+        if (clk_port_phase !== 1'b1 || clk_evt_phase !== 1'b1)
+          fail("phase outputs not high in scan mode");
+      end else if (phase_check_on) begin
         if (!port_started) begin
           if (clk_port_phase === 1'b1)
             port_started = 1;
@@ -715,6 +736,15 @@ module meaux_rma_tb;
     endcase
   endfunction
 
+  function automatic int egress_held(input int port);
+    case (port)
+      0:       return u_net0.egress_granted - u_net0.egress_received;
+      1:       return u_net1.egress_granted - u_net1.egress_received;
+      2:       return u_net2.egress_granted - u_net2.egress_received;
+      default: return u_net3.egress_granted - u_net3.egress_received;
+    endcase
+  endfunction
+
   function automatic int partner_credits(input int port);
     case (port)
       0:       return u_net0.ingress_credits;
@@ -775,6 +805,13 @@ module meaux_rma_tb;
     return whole[256*block[0] +: 256];
   endfunction
 
+  function automatic logic [255:0] model_half(input bit [34:0] block);
+    logic [255:0] half;
+    for (int w = 0; w < 4; w++)
+      half[64*w +: 64] = model.current({block, 2'(w)});
+    return half;
+  endfunction
+
   function automatic void touch(input logic [39:0] address);
     model.touch_block(address[39:5], host_half(address[39:5]));
   endfunction
@@ -822,6 +859,28 @@ module meaux_rma_tb;
     return send(r, measure_latency);
   endfunction
 
+  // Requests of a given source identifier
+  function automatic request_t request_as(input int port, input logic [15:0] source,
+                                          input logic [3:0] opcode, input logic [39:0] address);
+    request_t r;
+    r        = blank(port, 0, opcode, address);
+    r.source = source;
+    return r;
+  endfunction
+
+  function automatic int atomic_as(input int port, input logic [15:0] source,
+                                   input logic [3:0] opcode, input logic [39:0] address,
+                                   input logic [63:0] operand, input bit fetch = 1,
+                                   input bit completion = 0, input bit fence = 0);
+    request_t r;
+    r            = request_as(port, source, opcode, address);
+    r.operand    = operand;
+    r.fetch      = fetch;
+    r.completion = completion;
+    r.fence      = fence;
+    return send(r);
+  endfunction
+
   function automatic int get(input int port, input int source, input logic [39:0] address,
                              input bit completion = 0, input bit fence = 0);
     request_t r;
@@ -848,6 +907,21 @@ module meaux_rma_tb;
     int n;
     n = fresh_next++;
     return address_of(REGION_FRESH, n / 512, (n / 4) % 128, n % 4, 0);
+  endfunction
+
+  // Sets of the replacement case stay empty until it runs
+  function automatic bit replacement_set(input int set);
+    return set % 8 == (set / 8) % 8 || set % 8 == (set / 8 + 7) % 8;
+  endfunction
+
+  function automatic logic [39:0] fresh_line(input int bank);
+    int n;
+    int set;
+    do begin
+      n   = line_next[bank]++;
+      set = n % 128;
+    end while (replacement_set(set));
+    return address_of(REGION_LINES, n / 128, set, bank, 0);
   endfunction
 
   function automatic logic [39:0] flag_block();
@@ -1725,6 +1799,291 @@ module meaux_rma_tb;
   endtask
 
   // =========================================================================
+  // Corner cases
+  // =========================================================================
+
+  // Compare and arithmetic: each pair of words differs in one bit, or in a
+  // high bit one way and a low bit the other, for every bit position
+  task automatic case_operations();
+    logic [39:0] address [4];
+    logic [63:0] base;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [3:0]  opcodes [4];
+    int          low;
+    request_t    r;
+    opcodes = '{OP_UMIN, OP_UMAX, OP_SMIN, OP_SMAX};
+    for (int b = 0; b < 4; b++)
+      address[b] = address_of(REGION_COMPARE, b, 3, b, b);
+    for (int op = 0; op < 4; op++)
+      for (int bit_index = 0; bit_index < 64; bit_index++)
+        for (int direction = 0; direction < 4; direction++)
+          for (int b = 0; b < 4; b++) begin
+            base  = random_word();
+            first = base;
+            first[bit_index] = direction[0];
+            second = first;
+            second[bit_index] = ~direction[0];
+            if (direction >= 2 && bit_index > 0) begin
+              low = $urandom_range(bit_index - 1);
+              second[low] = direction[0];
+              first[low]  = ~direction[0];
+            end
+            void'(atomic_as(b, 16'h0C00 + 16'(b), OP_SWAP, address[b], first));
+            void'(atomic_as(b, 16'h0C00 + 16'(b), opcodes[(op + b) % 4], address[b], second));
+          end
+    wait_idle(40000, "compare sweep");
+
+    // The other operations, with carries across every bit
+    for (int n = 0; n < 64; n++)
+      for (int b = 0; b < 4; b++) begin
+        first  = 64'd1 << n;
+        second = random_word();
+        void'(atomic_as(b, 16'h0C00 + 16'(b), OP_SWAP, address[b], ~64'd0 >> (63 - n)));
+        void'(atomic_as(b, 16'h0C00 + 16'(b), OP_ADD, address[b], first));
+        void'(atomic_as(b, 16'h0C00 + 16'(b), 4'(OP_AND + n % 3), address[b], second));
+        r = request_as(b, 16'h0C00 + 16'(b), OP_CSWAP, address[b]);
+        r.operand = ~second;
+        r.compare = n % 2 ? model.current(address[b][39:3]) : second;
+        r.fetch   = 1;
+        void'(send(r));
+      end
+    wait_idle(20000, "operations");
+  endtask
+
+  // Two lines fill a set, the first is used again, and a third line then
+  // evicts the second. A line of another set with the same low set bits is
+  // used in between. Only the eviction writes to host memory while the third
+  // line is fetched.
+  task automatic case_replacement();
+    for (int b = 0; b < 4; b++) begin
+      automatic int bank = b;
+      steps_running++;
+      fork
+        begin
+          for (int g = 0; g < 16; g++)
+            replacement_step(bank, g);
+          steps_running--;
+        end
+      join_none
+    end
+    wait (steps_running == 0);
+    wait_idle(20000, "replacement");
+  endtask
+
+  task automatic replacement_step(input int bank, input int group);
+    logic [39:0]  first;
+    logic [39:0]  second;
+    logic [39:0]  third;
+    logic [39:0]  other [2];
+    logic [15:0]  source;
+    logic [255:0] line;
+    int           set;
+    int           start;
+    bit           found;
+    bit           upper;
+    set    = 8 * group + group % 8;
+    source = 16'h4C00 + 16'(bank);
+    first  = address_of(REGION_LRU, 3 * group, set, bank, 1);
+    second = address_of(REGION_LRU, 3 * group + 1, set, bank, 2);
+    third  = address_of(REGION_LRU, 3 * group + 2, set, bank, 3);
+    for (int k = 0; k < 2; k++)
+      other[k] = address_of(REGION_LRU, 100 + 2 * group + k, 8 * ((group + 1) % 16) + group % 8,
+                            bank, k);
+    wait_response(atomic_as(bank, source, OP_ADD, first, 64'd3));
+    wait_response(atomic_as(bank, source, OP_ADD, second, 64'd5));
+    wait_response(atomic_as(bank, source, OP_ADD, first, 64'd7));
+    wait_response(atomic_as(bank, source, OP_ADD, other[0], 64'd9));
+    wait_response(atomic_as(bank, source, OP_ADD, other[1], 64'd11));
+    wait_cycles(8);
+    start = write_log_block.size();
+    wait_response(atomic_as(bank, source, OP_ADD, third, 64'd13));
+    found = 0;
+    line  = model_half(second[39:5]);
+    for (int i = start; i < write_log_block.size(); i++) begin
+      upper = write_log_enable[i][32];
+      if ({write_log_block[i][0], upper} != 2'(bank))
+        continue;
+      if ({write_log_block[i], upper} == second[39:5]) begin
+        found = 1;
+        if (write_log_enable[i] !== {{32{upper}}, {32{!upper}}}
+            || write_log_data[i][256*upper +: 256] !== line)
+          fail($sformatf("bank %0d set %0d: write-back of line %h carries %h under %h", bank,
+                         set, second, write_log_data[i][256*upper +: 256], write_log_enable[i]));
+      end else
+        fail($sformatf("bank %0d set %0d: block %h written while line %h was fetched", bank,
+                       set, {write_log_block[i], 6'd0}, third));
+    end
+    if (!found)
+      fail($sformatf("bank %0d set %0d: least recently used line %h not written back", bank,
+                     set, second));
+  endtask
+
+  // Line 0 of bank 0 is cached while fences flush every bank
+  task automatic case_address_zero();
+    logic [39:0] line;
+    int          id;
+    line = address_of(REGION_ZERO, 0, 0, 0, 0);
+    wait_response(atomic_as(0, 16'h0001, OP_ADD, line, 64'd1));
+    for (int p = 1; p < 4; p++) begin
+      for (int n = 0; n < 6; n++)
+        void'(atomic_as(0, 16'h0001, OP_ADD, line | 40'(8 * (n % 4)), 64'(n + 1), n % 2,
+                        n % 3 == 0));
+      id = atomic_as(p, 16'h2000 + 16'(p), OP_ADD, fresh_line(p), 64'd1, 1, 1, 1);
+      void'(atomic_as(0, 16'h0001, OP_XOR, line | 40'h18, 64'hF0F0, 1));
+      wait_response(id);
+    end
+    wait_idle(8000, "fences beside line 0");
+
+    // The fence of the port that dirtied the line writes it back first
+    id = atomic_as(0, 16'h0002, OP_ADD, fresh_line(1), 64'd1, 1, 0, 1);
+    wait_response(id);
+    for (int w = 0; w < 4; w++)
+      if (u_host.peek_word(37'(w)) !== model.current(37'(w)))
+        fail($sformatf("word %0d of line 0 holds %h after the fence, expected %h", w,
+                       u_host.peek_word(37'(w)), model.current(37'(w))));
+    wait_idle(8000, "fence of line 0");
+  endtask
+
+  // Fetching atomics that arrive while the egress buffer is full and the
+  // ingress buffer is empty wait until a response leaves
+  task automatic case_egress_full();
+    int          held;
+    logic [15:0] source;
+    for (int p = 0; p < 4; p++) begin
+      source = 16'h5E00 + 16'(p);
+      `ON_PARTNER(p, egress_capacity = 0)
+      wait_cycles(24);
+      held = egress_held(p);
+      for (int n = 0; n < held + 16; n++)
+        void'(atomic_as(p, source + 16'(n % 3), OP_ADD, fresh_line(n % 4), 64'(n), 1,
+                        n % 5 == 0));
+      wait_cycles(600);
+      for (int n = 0; n < 4; n++) begin
+        void'(atomic_as(p, source + 16'(n), OP_ADD, fresh_line(n), 64'(n), 1));
+        void'(atomic_as(p, source + 16'(n), OP_XOR, fresh_line(n), 64'(n), 0, 1));
+        wait_cycles(60);
+      end
+      wait_cycles(200);
+      `ON_PARTNER(p, egress_capacity = 16)
+      wait_idle(8000, "egress full");
+    end
+  endtask
+
+  // Host memory stalled while one port receives requests of many sources,
+  // so that the source table fills and stays full while entries are freed
+  // and taken again. Every request is a fetching atomic to a line that
+  // misses, so a source lost from its entry shows in a response.
+  function automatic logic [15:0] table_source(input int port, input int n);
+    return 16'((n + 1) * 16'h1F27 + port * 16'h4000);
+  endfunction
+
+  task automatic case_source_table();
+    for (int p = 0; p < 4; p++)
+      for (int round = 0; round < 3; round++) begin
+        u_host.stall = 1;
+        for (int n = 48 * round; n < 48 * round + 48; n++) begin
+          void'(atomic_as(p, table_source(p, n), OP_ADD, fresh_line(n % 4), 64'(n + 1), 1,
+                          n % 4 == 1));
+
+          // A fence of the source in entry 18, right behind its first request
+          if (n == 18)
+            void'(atomic_as(p, table_source(p, n), OP_ADD, fresh_line(3), 64'd1, 1, 1, 1));
+        end
+        wait_cycles(600 - 250 * round);
+        u_host.stall = 0;
+        wait_idle(20000, "source table");
+      end
+
+    // Every request above fetches, so its response shows that it executed.
+    // The final flush skips these sources, because each fence makes every
+    // bank walk its lines and 576 of them do not fit the run.
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 144; n++)
+        source_used.delete((p << 16) | int'(table_source(p, n)));
+  endtask
+
+  // A fence behind a get that waits long for host memory, where the fenced
+  // atomic hits in another bank
+  task automatic case_fence_behind_miss();
+    logic [39:0] line;
+    logic [15:0] source;
+    request_t    r;
+    for (int p = 0; p < 4; p++) begin
+      source = 16'h6F00 + 16'(p);
+      line   = fresh_line((p + 1) % 4);
+      wait_response(atomic_as(p, source, OP_ADD, line, 64'd1));
+      set_host(100, 2000, 2000);
+      r = request_as(p, source, OP_GET, fresh_line(p));
+      void'(send(r));
+      void'(atomic_as(p, source, OP_ADD, line | 40'h8, 64'd2, 1, 1, 1));
+      wait_idle(20000, "fence behind a slow get");
+      set_host(100, 6, 12);
+    end
+  endtask
+
+  // A few of each kind on every port and bank, with records
+  task automatic case_mixed(input string what);
+    logic [39:0] line;
+    logic [15:0] source;
+    request_t    r;
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++) begin
+        line   = fresh_line(b);
+        source = 16'h3000 + 16'(4 * p + b);
+        void'(atomic_as(p, source, OP_ADD, line, 64'(p + b + 1), 1, 1));
+        void'(atomic_as(p, source, OP_UMAX, line | 40'h8, random_word(), b % 2, 1));
+        r = request_as(p, source, OP_PUT, line);
+        r.byte_enable = $urandom | 32'h1;
+        r.completion  = 1;
+        void'(send(r));
+        r = request_as(p, source, OP_GET, line);
+        r.completion = 1;
+        void'(send(r));
+        void'(atomic_as(p, source, OP_SWAP, line | 40'h18, random_word(), 1, 1, b == 3));
+      end
+    wait_idle(20000, what);
+  endtask
+
+  // Each trial has a put in flight on every port and a port reset a little
+  // later, at offsets one core cycle apart. A put is executed whole or not
+  // at all.
+  task automatic case_put_resets();
+    logic [39:0]  line;
+    logic [255:0] now;
+    request_t     r;
+    for (int trial = 0; trial < 32; trial++) begin
+      for (int p = 0; p < 4; p++) begin
+        line = fresh_line(p) | 40'(trial % 32);
+        touch(line);
+        either_block.push_back(line[39:5]);
+        either_before.push_back(model_half(line[39:5]));
+        r = request_as(p, 16'h7000 + 16'(p), OP_PUT, line);
+        r.fetch       = trial % 2;
+        r.byte_enable = $urandom | 32'h1;
+        void'(send(r));
+        either_after.push_back(model_half(line[39:5]));
+      end
+      wait_cycles(trial + 1);
+      port_reset(8, 0.3, 0.2);
+      wait_links(4000, $sformatf("port reset %0d", trial));
+      wait_idle(4000, $sformatf("puts of port reset %0d", trial));
+    end
+
+    // Puts that met a reset
+    while (either_block.size() > 0) begin
+      now = host_half(either_block[0]);
+      if (now !== either_before[0] && now !== either_after[0])
+        fail($sformatf("block %h holds %h after a port reset, expected %h or %h",
+                       {either_block[0], 5'd0}, now, either_before[0], either_after[0]));
+      void'(either_block.pop_front());
+      void'(either_before.pop_front());
+      void'(either_after.pop_front());
+    end
+    resolve_uncertain();
+  endtask
+
+  // =========================================================================
   // Tests
   // =========================================================================
 
@@ -2032,6 +2391,34 @@ module meaux_rma_tb;
     flush_all("sweep");
   endtask
 
+  // Corner cases of the operations, the cache and the port's buffers, and
+  // puts cut by port resets
+  task automatic test_directed();
+    watchdog_ns = 300000;
+    bring_up();
+    case_operations();
+    case_replacement();
+    case_address_zero();
+    case_egress_full();
+    case_source_table();
+    case_fence_behind_miss();
+    case_mixed("traffic before the port resets");
+    case_put_resets();
+    case_mixed("traffic after the port resets");
+    flush_all("directed");
+  endtask
+
+  // The mode pins are static, so scan mode is set before the first clock
+  // edge. Every divided clock is then clk_core, and both phases stay high.
+  task automatic test_scan();
+    watchdog_ns = 100000;
+    scan_mode = 1;
+    bring_up();
+    case_mixed("traffic in scan mode");
+    case_address_zero();
+    flush_all("scan mode");
+  endtask
+
   // Ring registers and counters
   task automatic test_ring();
     logic [31:0] value;
@@ -2174,6 +2561,8 @@ module meaux_rma_tb;
       "resets":   test_resets();
       "sweep":    test_sweep();
       "ring":     test_ring();
+      "directed": test_directed();
+      "scan":     test_scan();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run(1);

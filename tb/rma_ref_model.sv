@@ -572,6 +572,7 @@ package rma_ref_model_pkg;
       if (data_next[port] && id >= 0 && !transit_lost[id]) begin
         set_open(id, -is_open(id));
         transit_lost[id] = 1;
+        set_open(id, is_open(id));
       end
       data_next[port]  = 0;
       await_data[port] = -1;
@@ -597,6 +598,7 @@ package rma_ref_model_pkg;
         if (discarded) begin
           set_open(id, -is_open(id));
           transit_lost[id] = 1;
+          set_open(id, is_open(id));
         end else if (!transit_lost[id]) begin
           check_block(id, flit);
         end
@@ -626,6 +628,7 @@ package rma_ref_model_pkg;
           set_open(id, -is_open(id));
           transit_lost[id] = 1;
           response_seen[id] = 1;
+          set_open(id, is_open(id));
         end
         return;
       end
