@@ -26,7 +26,9 @@ Causes and fixes
   synchronizes the reset pin itself. A first version retimed the core's
   synchronized reset with one more flop, which shifted the dividers' start
   by a cycle; with that shift, one bench run hung on the partition RTL as
-  the mutants check reads it (see ``signoff/pending``), so it was replaced.
+  the mutants check reads it, so it was replaced. The hang was later traced
+  to the reference model, which lost count of a completion record when it
+  marked a response lost (fixed in ``397601b``).
 * The repair left the loads of ``scan_en`` and ``scan_mode`` alone, as nets
   under case analysis: slews up to 1,132 ps at clock gates' test enables.
   Placement and the clock stage now lift the case analysis while the repair

@@ -29,7 +29,14 @@ and IR drop.
 A first whole run of the same layout, with the RTL of ``9cd7311``, had
 stopped the mutants check: with no mutant on, ``test=random,seed=2`` hung on
 the partition RTL as that check reads it. Commit ``222f98b`` replaced the
-RTL change behind it (run 08).
+RTL change behind it (run 08). The cause was the reference model's count of
+open requests, fixed with the bench changes below.
+
+Both runs' mutants checks passed only with the directed bench, which does
+not count at a release (24 and 23 of 30 with the main bench alone). After
+the runs, commit ``397601b`` moved the directed cases into the main bench
+and removed the directed bench; the mutant counts with the main bench alone
+stand in the README, from CI.
 
 Top
 ===

@@ -17,8 +17,10 @@ its first whole sign-off run is recorded in run 09 with the misses listed in
 The figures below come from these runs: run 04 (first partition sign-off),
 run 08 (top layout at commit `1462c46`, flow reports, flat clock report and
 flat timing), run 09 (whole sign-off runs: partition on the layout of
-`4994116` with the RTL of `222f98b`; top at commit `6a6bbc8`), and sign-off's
-bench check for the bench figures.
+`4994116` with the RTL of `222f98b`; top at commit `6a6bbc8`), sign-off's
+bench check for the bench figures, and a CI run of commit `397601b` in a
+clean clone for the mutant counts, which come from the design's own bench
+alone since the directed cases joined it.
 
 ## RTL freeze
 
@@ -53,7 +55,7 @@ record in `runs/` or the check that made the figure.
 | Fetch-hit latency | at most 10 clk_port cycles | 8 | | bench |
 | Cells | 23,000 per partition, 19,000 top | 25,297 (depth 32) | 44,220 own (run 03) | 09, 03 |
 | Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 09 |
-| Mutants | 26 of 30, 14 of 20 in control | pass with the directed bench; the main bench alone catches 24 of 30 | pass with the directed bench; the main bench alone catches 23 of 30 | 09 |
+| Mutants | 26 of 30, 14 of 20 in control, with the design's own bench | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | CI |
 | DRC, LVS, routing | clean | clean | clean | 09 |
 
 ## Open items
@@ -72,15 +74,6 @@ in `signoff/pending`.
 - **Flat timing.** In the functional mode at SS two `scan_in` ports miss
   setup by up to 10.9 ps when their budget counts from the flat design's mean
   clk_core arrival; the top's own timing meets them (run 09).
-- **Mutants at a release.** Both levels pass the mutants check only with the
-  directed bench (`tb/meaux_rma_directed_tb.sv`), which does not count at a
-  release; the main bench alone catches 24 and 23 of 30.
-- **A run that hangs under the mutants check's reading of the RTL.** With the
-  RTL as the mutants check reads it, `test=random` hangs at seed 12 (one
-  response too many, egress credits held) and, with the RTL of `9cd7311`, at
-  seed 2; the same runs pass on the RTL in the bench check, at gate level,
-  and over 64 other initial states. Seed 12 is not among the bench's runs.
-  The cause is not found.
 - **Utilization.** The top is at 39.7% against 52%: its outline follows the
   partition row and a 30 um crossbar strip, which routing needed. The
   partition is at 63.1% after the tree, hold buffers and repairs (59.4%
@@ -102,7 +95,7 @@ in `signoff/pending`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench, directed testbench, reference model and partner models |
+| `tb/` | top-level testbench, reference model and partner models |
 | `tests/` | unit benches, own checks (four-state, scan shift, floorplan, utilization, clock report, flat timing, SLVT share, IR split) and their test inputs in `tests/cases/` |
 | `model/` | Murphi models of the protocol and of the bank pipeline |
 | `constraints/` | SDC by level and mode |
