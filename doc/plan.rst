@@ -217,7 +217,7 @@ what 52% needs for its own cells, SRAMs, taps and five hold buffers per SRAM
 input, and what the partition row, the crossbar strip and the bank columns
 need; its width is twice its height. Cores are 1.08 um inside the die on every
 side. The frozen outlines, derived so by the floorplan scripts from the scan
-netlists of the frozen RTL, are listed below.
+netlists of the frozen RTL (the layouts of run 09), are listed below.
 
 ===========  =======================  ========================  =============================================
 Level        Die (um)                 Core (um)                 Derived from

@@ -20,6 +20,7 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 07   meaux_rma     370cc08    routing          -135    -28,591    -118    0         0      --
 08   meaux_rma     1462c46    routing          0       0          +5      0         0      --
 08   meaux_rma     6a6bbc8    routing          0       0          +11     0         0      --
+09   rma_port      4994116    sign-off (1st)   +38     0          +2.8    0         0      6,019
 09   rma_port      4994116    sign-off         +38     0          +2.8    0         0      6,019
 09   meaux_rma     6a6bbc8    sign-off         -0.2    -0.2       +3.3    0         0      12,353
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
@@ -31,6 +32,8 @@ sign-off's; its placed misses are all at the ``scan_out`` pins. Run 06
 is the top's placement after the ``scan_out`` budget changed (recorded in run
 05).
 
-Runs 08 are the flow's own reports; runs 09 are sign-off's. The top's area in
+Runs 08 are the flow's own reports; runs 09 are sign-off's. The first
+partition run of 09 had the RTL of ``9cd7311`` and stopped in the mutants
+check; the second had the RTL of ``222f98b`` and passed. The top's area in
 run 09 is sign-off's cell area of its own cells, without the SRAMs and the
 partitions.
