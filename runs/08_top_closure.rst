@@ -1,6 +1,6 @@
-====================================================
+======================================================
 Run 08: clock generator, routed repair and flat checks
-====================================================
+======================================================
 
 Run 07 left the top with setup and hold misses in the flow's reports, a
 clk_core insertion delay of 659 ps against 600, a shift-mode clk_core skew of
