@@ -31,13 +31,16 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # Network link, clk_port
-# The partition's pins lie beside the top's network pins, so each budget is
-# the top's 900 ps plus 50 ps for the top's port buffer and wire.
+# The partition's pins lie beside the top's network pins, and the top puts no
+# cell on these nets. Each budget is the top's 900 ps plus 50 ps for the
+# wire and for the top's clk_port arriving at this copy up to 20 ps apart
+# from its mean. For the same reason the inputs' hold budget starts 20 ps
+# before the mean arrival, so that hold is repaired here and not at the top.
 set network_inputs [get_ports {net_in_valid net_in_data* net_out_credit net_peer_up}]
 set network_outputs [get_ports {net_in_credit net_out_valid net_out_data* net_link_up}]
 set outside [at_mean_arrival clk_port]
 set_input_delay {*}$outside -max 950 $network_inputs
-set_input_delay {*}$outside -min 0 $network_inputs
+set_input_delay {*}$outside -min -20 $network_inputs
 set_output_delay {*}$outside -max 950 $network_outputs
 set_output_delay {*}$outside -min 0 $network_outputs
 

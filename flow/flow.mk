@@ -103,8 +103,10 @@ floorplan-check-fault-$(1): $(BUILD)/$(1)/3_place.odb tests/cases/floorplan_faul
 	  echo "caught: $$$$item"; \
 	done < $(BUILD)/$(1)/check/faults.expected
 
-utilization-check-$(1): $(BUILD)/$(1)/6_final.def
-	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/6_final.def \
+utilization-check-$(1): $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/6_final.def
+	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/3_place.def \
+	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/utilization.tcl
+	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/6_final.def REPORTED_STAGE=routing \
 	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/utilization.tcl
 
 utilization-check-fault-$(1): $(BUILD)/$(1)/6_final.def tests/cases/utilization_faults.tcl

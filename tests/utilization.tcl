@@ -57,10 +57,16 @@ if {$free_area <= 0 || $cell_area <= 0} {
   error "no core area or no cells in $::env(CHECK_DEF)"
 }
 set utilization [expr {$cell_area / $free_area}]
+# The target is judged on the placed design, before the tree and hold
+# repair. A later stage's figure is reported beside it.
 set target $target_utilization($design)
-verdict [expr {$utilization <= $target}] utilization \
-  [format "%.1f%% of %.0f um2 (%.0f um2 of cells, taps and macros; %d fill cells left out), target %.0f%%" \
-     [expr {100 * $utilization}] $free_area $cell_area $fill_count [expr {100 * $target}]]
+set figure [format "%.1f%% of %.0f um2 (%.0f um2 of cells, taps and macros; %d fill cells left out), target %.0f%%" \
+              [expr {100 * $utilization}] $free_area $cell_area $fill_count [expr {100 * $target}]]
+if {[info exists ::env(REPORTED_STAGE)]} {
+  puts "INFO utilization at $::env(REPORTED_STAGE), not judged: $figure"
+} else {
+  verdict [expr {$utilization <= $target}] utilization $figure
+}
 
 # Threshold voltage shares of the logic cells
 set counts {}

@@ -125,9 +125,10 @@ proc scan_netlist_area {skip_master} {
   return [list $area $flops]
 }
 
-# Taps of a core: one in each row for every tap distance, and two end caps
+# Taps of a core: two end caps in each row, and a tap every second tap
+# distance along it, since alternate rows are offset by one distance
 proc tap_area {core_area row_count tap_distance row_height tap_master} {
-  set taps [expr {$core_area / ($tap_distance * $row_height) + 2 * $row_count}]
+  set taps [expr {$core_area / (2 * $tap_distance * $row_height) + 2 * $row_count}]
   return [expr {$taps * [master_area $tap_master]}]
 }
 

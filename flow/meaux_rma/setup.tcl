@@ -102,6 +102,10 @@ set scan_keep {
 }
 
 # Placement
+# The network pins stand under the partition pins that they join, and the
+# partition owns their timing, so the top puts no cell on those nets.
+set port_buffer           BUFx2_ASAP7_75t_R
+set partition_owned_ports {net[0-9]_*}
 # At 0.62 the global route overflowed on 4,000 gcell edges around partition
 # 0's top edge and in the first bank channel, where the partition leaves
 # only M6 and M7 to the wires that pass over it; 0.45 left 9 edges, for the

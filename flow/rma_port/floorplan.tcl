@@ -8,19 +8,20 @@ set site [find_site $site_name]
 set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
 
-# Side from the scan netlist
-lassign [scan_netlist_area ""] cell_area scan_flops
-set hold_area [expr {$scan_flops * $hold_buffer_share * [master_area [$db findMaster $hold_buffer]]}]
-set side [expr {sqrt(($cell_area + $hold_area) / $utilization)}]
+# Side from the scan netlist and its growth in placement
+lassign [scan_netlist_area ""] scan_area scan_flops
+set cell_area [expr {$scan_area * $placement_growth}]
+set side [expr {sqrt($cell_area / $utilization)}]
 set tap_area [tap_area [expr {$side * $side}] [expr {$side / $row_height}] $tap_distance $row_height [$db findMaster $tap_cell]]
-set side [expr {sqrt(($cell_area + $hold_area + $tap_area) / $utilization)}]
+set side [expr {sqrt(($cell_area + $tap_area) / $utilization)}]
 
-set core_width  [expr {ceil($side / $site_width) * $site_width}]
+# Rows first, then the width that the area needs on them
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+set core_width  [expr {ceil(($cell_area + $tap_area) / $utilization / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: %d scan flops, %.1f um2 of cells, %.1f hold, %.1f taps, core %.3f x %.3f um" \
-        $scan_flops $cell_area $hold_area $tap_area $core_width $core_height]
+puts [format "outline: %d scan flops, %.1f um2 of cells, %.1f placed, %.1f taps, core %.3f x %.3f um" \
+        $scan_flops $scan_area $cell_area $tap_area $core_width $core_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

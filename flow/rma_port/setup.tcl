@@ -14,12 +14,13 @@ set macro_libs   {}
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 
 # Outline
-# One hold buffer is allowed for a tenth of the scan flops, mostly for shift
-# paths between neighbouring flops.
+# Utilization counts the placed cells, before the tree and hold repair.
+# Placement and its repairs grew the scan netlist's 5,420.8 um2 of cells
+# by 4.4% in run 09 and by 4.85% on the first outline that counted it.
+# The core keeps two rows from the die's edge.
 set utilization        0.58
-set hold_buffer        BUFx2_ASAP7_75t_R
-set hold_buffer_share  0.10
-set core_margin        1.08
+set placement_growth   1.05
+set core_margin        0.54
 set tap_distance       25
 
 # Layers
@@ -59,6 +60,8 @@ set scan_bin        2.16
 set scan_keep       {}
 
 # Placement
+set port_buffer           BUFx2_ASAP7_75t_R
+set partition_owned_ports {}
 set place_density         0.68
 set place_repair_options  {}
 set case_port_buffers     {scan_en HB4xp67_ASAP7_75t_R}

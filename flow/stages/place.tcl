@@ -24,8 +24,13 @@ global_connect
 
 # Port buffers
 # Every input and output that switches gets a buffer beside its pin, so that
-# the pin's load and drive do not depend on the logic behind it.
-buffer_ports -inputs -outputs
+# the pin's load and drive do not depend on the logic behind it. Nets that
+# join a port straight to a partition pin are left to the partition, which
+# buffers the pin and repairs its hold.
+foreach pattern $partition_owned_ports {
+  set_dont_touch [get_nets -of_objects [get_ports $pattern]]
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Ports held by case analysis in the functional constraints, such as
 # scan_en, are passed over by buffer_ports, so their pin buffers are
