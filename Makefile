@@ -30,6 +30,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/own_checks.mk
 include tests/layout_checks.mk
 include tests/unit/unit.mk

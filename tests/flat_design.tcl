@@ -49,7 +49,10 @@ foreach copy [lsort $copies] {
 }
 
 # Constraints and hooks
-set ::clock_tree_built 1
+# Port budgets count from the mean clock arrival, or from the clock's source
+# where the caller sets flat_source_budgets, so that two designs with other
+# registers can be timed against the same budgets.
+set ::clock_tree_built [expr {![info exists flat_source_budgets] || !$flat_source_budgets}]
 read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 foreach hook $flat_hooks {
