@@ -33,14 +33,18 @@ source /opt/signoff/sdc.tcl
 # Network link, clk_port
 # The partition's pins lie beside the top's network pins, and the top puts no
 # cell on these nets. Each budget is the top's 900 ps plus 50 ps for the
-# wire and for the top's clk_port arriving at this copy up to 20 ps apart
-# from its mean. For the same reason the inputs' hold budget starts 20 ps
-# before the mean arrival, so that hold is repaired here and not at the top.
+# wire and the top's tree.
+# The top's only clk_port registers are in the partitions, so it counts these
+# budgets from clk_port at the clock generator, which reaches this
+# partition's registers up to 230 ps later than its own mean arrival (SS,
+# top level at 241.9 um height). The inputs' hold budget therefore starts
+# 250 ps before the mean arrival, and their hold delay is placed here,
+# beside the pins, rather than at the top.
 set network_inputs [get_ports {net_in_valid net_in_data* net_out_credit net_peer_up}]
 set network_outputs [get_ports {net_in_credit net_out_valid net_out_data* net_link_up}]
 set outside [at_mean_arrival clk_port]
 set_input_delay {*}$outside -max 950 $network_inputs
-set_input_delay {*}$outside -min -20 $network_inputs
+set_input_delay {*}$outside -min -250 $network_inputs
 set_output_delay {*}$outside -max 950 $network_outputs
 set_output_delay {*}$outside -min 0 $network_outputs
 

@@ -176,6 +176,23 @@ proc repair_hold {} {
   set_dont_use $cells
 }
 
+# Hold from the scan enable
+# The functional constraints hold scan_en low by case analysis, so its
+# paths to the scan flops are timed nowhere else in the flow. Here the case
+# is lifted and the port counts from the mean clk_core arrival, as in the
+# shift mode, for one hold repair; the constraints are then read again.
+proc repair_scan_enable_hold {} {
+  global sdc_file scan_enable
+
+  set port [get_ports $scan_enable]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival clk_core] -max 0 $port
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $port
+  repair_hold
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Setup and hold by corner
 # Worst slack, the sum of failing end points and their count, for each
 # check and loaded corner; one line each, in the order given.

@@ -96,8 +96,12 @@ proc swap_scan_flops {enable_port keep_rules report_file} {
     foreach pin {CLK D QN} {
       dict set nets $pin [pin_net $inst $pin]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     foreach pin {CLK D QN} {
       set net [dict get $nets $pin]
       if {$net ne "NULL"} {
