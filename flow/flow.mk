@@ -77,7 +77,13 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_eco.odb $(BUILD)/stamps/$(1)_finish.s
 	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/final/finish.log flow/stages/finish.tcl
 
+$(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.odb
+	@test -f $$@
+
+# The finish stage writes these beside its database. The recipe has make
+# read their dates again, so that the GDS follows a new database.
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final_timing.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
 
 $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/3_place.odb flow/picture.tcl
 	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) -exit -no_init \

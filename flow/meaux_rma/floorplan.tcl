@@ -23,29 +23,24 @@ set partition_step [list \
   [common_step $row_height [to_microns [[$tech findLayer $pin_layer_along] getPitch]]]]
 set partition_y [expr {ceil($core_margin / [lindex $partition_step 1]) * [lindex $partition_step 1]}]
 
-# Height for the partition row and the crossbar strip above it
-set row_needs [expr {2 * ($partition_y + $partition_height + $crossbar_strip)}]
+# Height for the partition row and the least crossbar strip above it
+set row_needs [expr {2 * ($partition_y + $partition_height + $crossbar_strip_least)}]
 
-# Height for the utilization: the top's own scan netlist, SRAMs, taps and
-# hold buffers
-lassign [scan_netlist_area $partition] cell_area scan_flops
-set buffer_area [master_area [$db findMaster $hold_buffer]]
-set sram_inputs 0
+# Height for the utilization: the top's own scan netlist as it grows in
+# placement, its SRAMs and taps
+lassign [scan_netlist_area $partition] netlist_area scan_flops
+set sram_area 0.0
 foreach inst [concat [instances_of $data_sram] [instances_of $tag_sram]] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sram_inputs
-    }
-  }
+  set sram_area [expr {$sram_area + [master_area [$inst getMaster]]}]
 }
-set hold_area [expr {($scan_flops * $hold_buffer_share + $sram_inputs * $sram_hold_buffers) * $buffer_area}]
+set cell_area [expr {($netlist_area - $sram_area) * $placement_growth + $sram_area}]
 set partition_area [expr {[llength [instances_of $partition]] * $partition_width * $partition_height}]
-set area_needs [notched_die_height [expr {($cell_area + $hold_area) / $utilization + $partition_area}] $core_margin]
+set area_needs [notched_die_height [expr {$cell_area / $utilization + $partition_area}] $core_margin]
 set core_area [expr {1.5 * $area_needs * $area_needs}]
 set tap_area [tap_area $core_area [expr {$area_needs / $row_height}] $tap_distance $row_height [$db findMaster $tap_cell]]
-set area_needs [notched_die_height [expr {($cell_area + $hold_area + $tap_area) / $utilization + $partition_area}] $core_margin]
-puts [format "outline: %d scan flops, %.1f um2 of cells, %.1f hold for %d SRAM inputs and the flops, %.1f taps; height %.3f um for the area, %.3f for the partition row" \
-        $scan_flops $cell_area $hold_area $sram_inputs $tap_area $area_needs $row_needs]
+set area_needs [notched_die_height [expr {($cell_area + $tap_area) / $utilization + $partition_area}] $core_margin]
+puts [format "outline: %d scan flops, %.1f um2 of cells and %.1f of SRAMs, %.1f placed, %.1f taps; height %.3f um for the area, %.3f for the partition row" \
+        $scan_flops [expr {$netlist_area - $sram_area}] $sram_area $cell_area $tap_area $area_needs $row_needs]
 
 set notch_y    [expr {ceil(max($area_needs, $row_needs) / 2 / $row_height) * $row_height}]
 set die_height [expr {2 * $notch_y}]
@@ -72,15 +67,16 @@ block_routing [list [expr {$notch_x + $pin_clearance}] [expr {$notch_y + $pin_cl
 # Partition row along the bottom edge, in port order
 # ---------------------------------------------------------------------------
 
-# One pitch on the grid keeps every channel alike.
+# One pitch on the grid keeps every channel alike. The row starts at the
+# host port's strip, nearest the banks and the crossbar.
 set partitions [instances_of $partition]
 set partition_count [llength $partitions]
 set x_step [lindex $partition_step 0]
 set partition_pitch [expr {round(($partition_width + $partition_channel) / $x_step) * $x_step}]
-set row_right [expr {$die_width - $core_margin - $partition_channel}]
-set row_left  [expr {floor(($row_right - $partition_width - ($partition_count - 1) * $partition_pitch) / $x_step) * $x_step}]
-if {$row_left - $core_margin < $host_strip_least} {
-  error "partition row leaves [expr {$row_left - $core_margin}] um for the host port"
+set row_left  [expr {ceil(($core_margin + $host_strip_least) / $x_step) * $x_step}]
+set row_right [expr {$row_left + ($partition_count - 1) * $partition_pitch + $partition_width}]
+if {$row_right + $partition_channel > $die_width - $core_margin} {
+  error "partition row ends at $row_right um, past the core"
 }
 set index 0
 foreach inst $partitions {
@@ -139,20 +135,17 @@ foreach inst [concat [instances_of $data_sram] [instances_of $tag_sram] $partiti
   lappend keep_out [grow_box [instance_box $inst] $macro_halo]
 }
 set channel_top [expr {[lindex [instance_box [lindex $partitions 0]] 3] + $macro_halo}]
-set previous_right ""
+set previous_right 0
 foreach inst $partitions {
   lassign [instance_box $inst] x_low y_low x_high
-  if {$previous_right ne ""} {
-    lappend keep_out [list $previous_right 0 $x_low $channel_top]
-  }
+  lappend keep_out [list $previous_right 0 $x_low $channel_top]
   set previous_right $x_high
 }
-lappend keep_out [list $previous_right 0 $die_width $channel_top]
 
-# The strip beside the first partition holds no cell either. Logic placed
-# there reached the crossbar and the banks only over partition 0, where the
-# top has M6 and M7 alone, and the global route overflowed there.
-lappend keep_out [list 0 0 [lindex [instance_box [lindex $partitions 0]] 0] $channel_top]
+# Beside the last partition nothing is placed either. Logic there, 50 um
+# from the crossbar and under the notch, took cells of the event port and
+# the banks, whose wires then crossed partitions 2 and 3.
+lappend keep_out [list $previous_right 0 $die_width $channel_top]
 cut_rows_around $keep_out
 
 # Clock generator at the middle of the partition row's top edge

@@ -18,23 +18,19 @@ set macro_libs   [list $platform/lib/NLDM/$data_sram.lib $platform/lib/NLDM/$tag
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 
 # Outline
-# The lower half holds the partition row and the crossbar strip above it,
-# and the event-queue block takes the upper right quarter. The strip is
-# wider than its least 14 um, because the crossbar's wires to partitions 2
-# and 3 pass through it. In trials at 15, 20 and 26 um the detailed route
-# left up to 4,102, 1,072 and 2,707 markers, most where more nets crossed
-# the strip than it had tracks.
-# Hold buffers: one for a tenth of the scan flops, for shift paths, and
-# five for each SRAM input, which needs 50 ps of hold at every corner.
-set utilization        0.52
-set hold_buffer        BUFx2_ASAP7_75t_R
-set hold_buffer_share  0.10
-set sram_hold_buffers  5
-set core_margin        1.08
-set partition_channel  8.0
-set crossbar_strip     30.0
-set host_strip_least   10.0
-set tap_distance       25
+# Utilization counts the placed cells, SRAMs and taps, before the tree and
+# hold repair. Placement and its repairs grew the scan netlist's cells,
+# SRAMs aside, by 24.1% in run 09, with the network nets buffered. The core
+# keeps two rows from the die's edge. The partition row starts one channel
+# from the left edge, nearest the banks and the crossbar, and the crossbar
+# strip above it takes what the outline leaves, at least 14 um.
+set utilization          0.52
+set placement_growth     1.241
+set core_margin          0.54
+set partition_channel    8.0
+set crossbar_strip_least 14.0
+set host_strip_least     10.0
+set tap_distance         25
 
 # Macros
 # Bank columns stand against the top edge: two data SRAMs with their pins
@@ -55,10 +51,12 @@ set supply_pin_layer   M7
 
 # Power grid
 # The SRAMs' M4 rails take vias from the M5 straps that cross them, and the
-# partitions' M5 pins from the M6 straps.
+# partitions' M5 pins from the M6 straps. M5 and M6 straps every 10.8 um,
+# half the density of run 09, leave their tracks to the crossbar's wires
+# over the partitions; run 09 dropped 0.91% against the top's 2.0%.
 set rail_width         0.018
-set m5_strap           {0.12 0.072 5.4 2.7}
-set m6_strap           {0.288 0.096 5.4 2.7}
+set m5_strap           {0.12 0.072 10.8 2.7}
+set m6_strap           {0.288 0.096 10.8 2.7}
 set m7_strap           {0.544 0.128 10.8 5.4}
 set m6_m7_cut_pitch    {0.08 0.08}
 
@@ -105,7 +103,8 @@ set scan_keep {
 # The network pins stand under the partition pins that they join, and the
 # partition owns their timing, so the top puts no cell on those nets.
 set port_buffer           BUFx2_ASAP7_75t_R
-set partition_owned_ports {net[0-9]_*}
+set partition_owned_ports {net*}
+
 # At 0.62 the global route overflowed on 4,000 gcell edges around partition
 # 0's top edge and in the first bank channel, where the partition leaves
 # only M6 and M7 to the wires that pass over it; 0.45 left 9 edges, for the
