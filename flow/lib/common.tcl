@@ -176,18 +176,22 @@ proc repair_hold {} {
   set_dont_use $cells
 }
 
-# Hold from the scan enable
-# The functional constraints hold scan_en low by case analysis, so its
-# paths to the scan flops are timed nowhere else in the flow. Here the case
-# is lifted and the port counts from the mean clk_core arrival, as in the
-# shift mode, for one hold repair; the constraints are then read again.
-proc repair_scan_enable_hold {} {
-  global sdc_file scan_enable
+# Scan enable nets as the shift mode times them
+# The functional constraints hold scan_en and the other case ports by case
+# analysis, so their nets are repaired nowhere else. Here the cases are
+# lifted and scan_en counts from the mean clk_core arrival, as in the shift
+# mode: the nets to clock gates that the tree builder moved get their slew
+# repaired, then hold from scan_en, and the constraints are read again.
+proc repair_scan_enable_nets {} {
+  global sdc_file scan_enable case_port_buffers
 
+  foreach {port cell} $case_port_buffers {
+    unset_case_analysis [get_ports $port]
+  }
   set port [get_ports $scan_enable]
-  unset_case_analysis $port
   set_input_delay {*}[at_mean_arrival clk_core] -max 0 $port
   set_input_delay {*}[at_mean_arrival clk_core] -min 0 $port
+  repair_design
   repair_hold
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]

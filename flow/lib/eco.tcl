@@ -103,7 +103,7 @@ proc eco_round {report_dir corners round} {
   }
   if {"hold" in $eco_repairs} {
     repair_hold
-    repair_scan_enable_hold
+    repair_scan_enable_nets
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]

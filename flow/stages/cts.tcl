@@ -33,7 +33,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
-repair_scan_enable_hold
+repair_scan_enable_nets
 detailed_placement
 check_placement -verbose
 
