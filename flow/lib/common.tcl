@@ -176,23 +176,26 @@ proc repair_hold {} {
   set_dont_use $cells
 }
 
-# Scan enable nets as the shift mode times them
+# Scan enable nets
 # The functional constraints hold scan_en and the other case ports by case
 # analysis, so their nets are repaired nowhere else. Here the cases are
-# lifted and scan_en counts from the mean clk_core arrival, as in the shift
-# mode: the nets to clock gates that the tree builder moved get their slew
-# repaired, then hold from scan_en, and the constraints are read again.
+# lifted, and the nets to clock gates that the tree builder moved get their
+# slew repaired. Where a level asks for it, scan_en then counts from the
+# mean clk_core arrival, as in the shift mode, for a hold repair. The
+# constraints are read again behind it.
 proc repair_scan_enable_nets {} {
-  global sdc_file scan_enable case_port_buffers
+  global sdc_file scan_enable case_port_buffers scan_enable_hold
 
   foreach {port cell} $case_port_buffers {
     unset_case_analysis [get_ports $port]
   }
-  set port [get_ports $scan_enable]
-  set_input_delay {*}[at_mean_arrival clk_core] -max 0 $port
-  set_input_delay {*}[at_mean_arrival clk_core] -min 0 $port
   repair_design
-  repair_hold
+  if {$scan_enable_hold} {
+    set port [get_ports $scan_enable]
+    set_input_delay {*}[at_mean_arrival clk_core] -max 0 $port
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 $port
+    repair_hold
+  }
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }

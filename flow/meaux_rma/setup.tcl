@@ -117,6 +117,12 @@ set place_density         0.45
 set place_repair_options  {}
 set case_port_buffers     {scan_en HB4xp67_ASAP7_75t_R scan_mode BUFx4_ASAP7_75t_R}
 
+# Hold from scan_en in the shift mode met at sign-off in run 09 without a
+# repair. Repaired with the functional clocks, in which the event port's and
+# ring's flops take their own clocks, it took 4,924 delay cells in a trial,
+# whose weak outputs then broke the slew limit at moved clock gates.
+set scan_enable_hold      0
+
 # Clock trees
 # The trunks to the partitions run three stages, from the clock
 # generator to either half of the row and on to each partition. Clock

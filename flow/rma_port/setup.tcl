@@ -66,6 +66,10 @@ set place_density         0.68
 set place_repair_options  {}
 set case_port_buffers     {scan_en HB4xp67_ASAP7_75t_R}
 
+# Hold from scan_en in the shift mode is repaired with the functional
+# clocks: sign-off found it 4.2 ps short at FF without that repair.
+set scan_enable_hold      1
+
 # Clock trees
 # Clock cells are SLVT, for a shorter tree: clk_core must reach the
 # crossing registers within 600 ps of the top's clk_core pin.
