@@ -159,19 +159,26 @@ set eco_repairs         {hold}
 
 # Routing
 # The platform's capacity adjustment of 0.25 left 20,646 markers after
-# detailed routing in a trial, against 7,192 without it. Repairs on global
-# routes are left out: the repair of slew and load also buffered every net
-# over the partitions against crosstalk, which no limit asks for (47,763
-# buffers, and setup fell from -674 to -1,814 ps), and hold repair on the
-# estimated clock arrivals added 25,000 buffers. The ECO round on
-# extracted wires repairs hold alone. Setup repair there resized so many
-# cells that the router could not route their nets again, and the repair
-# of slew and load buffered 11,528 nets, most of them among the 13,495
-# that it gives sharper edges against crosstalk over the partitions.
+# detailed routing in a trial, against 7,192 without it.
+# Setup is repaired on the global routes, whose detours around the crowded
+# band left the crossbar's repeaters, sized on placement's estimates, 290 ps
+# short (trial H2: -489 to -58 ps). Every net is routed again behind it: an
+# incremental route of the changed nets left the detailed route with 9,072
+# violations after six rounds, a new route 36, and none after eight (trials
+# H2 and H3). The slew
+# and load repair is left out there, as it buffered every net over the
+# partitions against crosstalk, which no limit asks for (47,763 buffers,
+# and setup fell from -674 to -1,814 ps), and so is hold repair on the
+# estimated clock arrivals (25,000 buffers). The ECO round on extracted
+# wires repairs hold alone. Setup repair there resized so many cells that
+# the router could not route their nets again, and the repair of slew and
+# load buffered 11,528 nets, most of them among the 13,495 that it gives
+# sharper edges against crosstalk over the partitions.
 set route_iterations    100
 set route_adjustment    0
 set route_retries       3
-set route_repairs       {}
+set route_repairs       {setup}
+set route_again         full
 
 # Finish
 set fill_cells          {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL

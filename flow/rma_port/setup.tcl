@@ -101,6 +101,7 @@ set route_iterations    100
 set route_adjustment    0
 set route_retries       3
 set route_repairs       {design setup hold}
+set route_again         incremental
 
 # Finish
 set fill_cells          {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL

@@ -26,8 +26,13 @@ estimate_parasitics -global_routing
 report_corner_slacks $report_dir/slacks_global.rpt $timing_corners
 
 # Repair on global routes
+# A level either routes the changed nets again within the routes it has, or
+# routes every net again behind the repair, which spreads the wires of the
+# cells that the repair resized.
 if {[llength $route_repairs] > 0} {
-  global_route -start_incremental
+  if {$route_again eq "incremental"} {
+    global_route -start_incremental
+  }
   if {"design" in $route_repairs} {
     repair_design
   }
@@ -38,7 +43,13 @@ if {[llength $route_repairs] > 0} {
     repair_hold
   }
   detailed_placement
-  global_route -end_incremental
+  if {$route_again eq "incremental"} {
+    global_route -end_incremental
+  } else {
+    global_route -allow_congestion -congestion_iterations $route_iterations \
+      -congestion_report_file $report_dir/congestion.rpt
+    report_overflow $report_dir/congestion.rpt $report_dir/overflow_repaired.rpt
+  }
   estimate_parasitics -global_routing
   report_corner_slacks $report_dir/slacks_repaired.rpt $timing_corners
 }
