@@ -64,11 +64,149 @@ proc drc_markers {file_name} {
   return $count
 }
 
+# Instance and pin of a pin name as the timer prints it, in the database
+proc find_iterm {pin_name} {
+  set block [ord::get_db_block]
+  set cut [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
+
+# Drive strength in a cell's name: x2, x1p5, xp67, x12f
+proc drive_of {master_name} {
+  if {![regexp {^(.+)x(p?)([0-9]+)(?:p([0-9]+))?(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> family fraction whole part fast vt]} {
+    return ""
+  }
+  set drive [expr {$fraction eq "p" ? "0.$whole" : ($part eq "" ? $whole : "$whole.$part")}]
+  return [list $family $drive $fast $vt]
+}
+
+# The next stronger cell of the same function and threshold voltage that
+# the repairs may use, or an empty string
+proc stronger_master {master} {
+  global dont_use
+  set own [drive_of [$master getName]]
+  if {$own eq ""} {
+    return ""
+  }
+  lassign $own family drive fast vt
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_of $name]
+      if {$other eq "" || [lindex $other 0] ne $family || [lindex $other 3] ne $vt} {
+        continue
+      }
+      set other_drive [lindex $other 1]
+      if {$other_drive <= $drive || $other_drive >= $best_drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set best $candidate
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# Slew and load faults mended at their drivers
+# The driver of each net that breaks a limit takes the next stronger cell
+# of its kind. A driver without one, a register for instance, gets a buffer
+# behind it, halfway to the loads that break the limit.
+proc mend_electrical_faults {buffer_cell} {
+  set faults {}
+  foreach kind {-max_slew -max_capacitance} {
+    with_output_to_variable text [list report_check_types $kind -violators -format end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          puts "electrical: $pin_name not found, left as it is"
+          continue
+        }
+        dict lappend faults [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+
+  set resized 0
+  set buffered 0
+  set index 0
+  dict for {net_name iterms} $faults {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "electrical: $net_name has no cell driving it, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne "" && ![$inst isDoNotTouch]} {
+      replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells [$master getName]]
+      incr resized
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    set loads {}
+    foreach iterm [lsort -unique $iterms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set load_x [expr {$load_x + double($x) / [llength $loads]}]
+      set load_y [expr {$load_y + double($y) / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] \
+      -location [list [to_microns [expr {($driver_x + $load_x) / 2}]] [to_microns [expr {($driver_y + $load_y) / 2}]]] \
+      -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+    incr index
+    incr buffered
+  }
+  puts "electrical: [dict size $faults] nets, $resized drivers resized, $buffered buffers"
+}
+
 # One repair round on the routed database
 # Cells move only where a repair put or resized them; the wires of the
 # nets that changed are routed again.
 proc eco_round {report_dir corners round} {
-  global setup_margin eco_repairs
+  global setup_margin eco_repairs electrical_buffer
 
   lassign [corner_slacks max [lindex $corners 0]] setup_worst
   set hold_worst 1e30
@@ -104,6 +242,9 @@ proc eco_round {report_dir corners round} {
   if {"hold" in $eco_repairs} {
     repair_hold
     repair_scan_enable_nets
+  }
+  if {"electrical" in $eco_repairs} {
+    mend_electrical_faults $electrical_buffer
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]

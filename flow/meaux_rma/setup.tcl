@@ -152,10 +152,16 @@ set hold_margin         12
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_repair_skip    {}
 set setup_margin        0
-set eco_rounds          1
 set routed_repair       1
 set routed_repair_rounds 8
-set eco_repairs         {hold}
+
+# The router's rounds leave slew and load faults on nets whose routes went
+# round the crowded band (329 at SS in a trial, 207 of them on scan_en).
+# The flow's rounds behind them size up each such net's driver, or buffer
+# it where no stronger cell of its kind may be used.
+set eco_rounds          6
+set eco_repairs         {electrical}
+set electrical_buffer   BUFx6f_ASAP7_75t_R
 
 # Routing
 # The platform's capacity adjustment of 0.25 left 20,646 markers after

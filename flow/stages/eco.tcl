@@ -20,19 +20,19 @@ extract_for_timing $report_dir/route.spef
 report_corner_slacks $report_dir/slacks_before.rpt $timing_corners
 
 # Repair rounds
-# A level may hand its rounds to the router's own repair, given as a hook
-# by make, which routes and extracts after each round and undoes a round
-# that loses. Otherwise a round reroutes only the nets that it changed.
+# A level may hand its first rounds to the router's own repair, given as a
+# hook by make, which routes and extracts after each round and undoes a
+# round that loses. The rounds of the flow follow; each reroutes only the
+# nets that it changed.
 if {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)
   extract_for_timing $report_dir/eco.spef
-} else {
-  for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {![eco_round $report_dir $timing_corners $round]} {
-      break
-    }
-    extract_for_timing $report_dir/eco_$round.spef
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {![eco_round $report_dir $timing_corners $round]} {
+    break
   }
+  extract_for_timing $report_dir/eco_$round.spef
 }
 
 report_corner_slacks $report_dir/slacks_after.rpt $timing_corners
