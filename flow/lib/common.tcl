@@ -180,8 +180,7 @@ proc repair_hold {} {
 # The functional constraints hold scan_en and the other case ports by case
 # analysis, so their nets are repaired nowhere else. Here the cases are
 # lifted, and the nets to clock gates that the tree builder moved get their
-# slew repaired. Estimates made under the cases leave those nets without
-# wires, so they are made again first. Where a level asks for it, scan_en then counts from the
+# slew repaired. Where a level asks for it, scan_en then counts from the
 # mean clk_core arrival, as in the shift mode, for a hold repair. The
 # constraints are read again behind it.
 proc repair_scan_enable_nets {} {
@@ -190,7 +189,6 @@ proc repair_scan_enable_nets {} {
   foreach {port cell} $case_port_buffers {
     unset_case_analysis [get_ports $port]
   }
-  estimate_parasitics -placement
   repair_design
   if {$scan_enable_hold} {
     set port [get_ports $scan_enable]

@@ -210,5 +210,4 @@ report_clock_latency -include_internal_latency -scenes $corner
 foreach {port cell} $case_port_buffers {
   unset_case_analysis [get_ports $port]
 }
-estimate_parasitics -placement
 repair_design
