@@ -179,8 +179,11 @@ proc repair_hold {} {
 # Scan enable nets
 # The functional constraints hold scan_en and the other case ports by case
 # analysis, so their nets are repaired nowhere else. Here the cases are
-# lifted, and the nets to clock gates that the tree builder moved get their
-# slew repaired. Where a level asks for it, scan_en then counts from the
+# lifted for a repair of slew and load. The estimates made under the cases
+# hold no wires for these nets, so this repair sees their pins' loads alone;
+# estimated again, the changed trees moved the top's cells and cost it 170
+# ps of setup after routing, so the ECO mends their routed slews instead.
+# Where a level asks for it, scan_en then counts from the
 # mean clk_core arrival, as in the shift mode, for a hold repair. The
 # constraints are read again behind it.
 proc repair_scan_enable_nets {} {

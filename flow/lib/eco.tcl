@@ -132,9 +132,11 @@ proc stronger_master {master} {
 
 # Slew and load faults mended at their drivers
 # The driver of each net that breaks a limit takes the next stronger cell
-# of its kind. A driver without one, a register for instance, gets a buffer
-# behind it, halfway to the loads that break the limit.
+# of its kind. A net whose driver has none, a register for instance, or
+# whose driver was sized up in an earlier round and still fails, gets a
+# buffer halfway to the loads that break the limit, which drives them.
 proc mend_electrical_faults {buffer_cell} {
+  global electrical_sized
   set faults {}
   foreach kind {-max_slew -max_capacitance} {
     with_output_to_variable text [list report_check_types $kind -violators -format end]
@@ -167,8 +169,9 @@ proc mend_electrical_faults {buffer_cell} {
     }
     set inst [$driver getInst]
     set master [stronger_master [$inst getMaster]]
-    if {$master ne "" && ![$inst isDoNotTouch]} {
+    if {$master ne "" && ![$inst isDoNotTouch] && ![info exists electrical_sized($net_name)]} {
       replace_cell [sta::db_inst_to_sta $inst] [get_lib_cells [$master getName]]
+      set electrical_sized($net_name) 1
       incr resized
       continue
     }
@@ -181,7 +184,8 @@ proc mend_electrical_faults {buffer_cell} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] == 0} {
+    set all_loads [expr {[llength $loads] == 0}]
+    if {$all_loads} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lappend loads $iterm
@@ -193,9 +197,15 @@ proc mend_electrical_faults {buffer_cell} {
       set load_x [expr {$load_x + double($x) / [llength $loads]}]
       set load_y [expr {$load_y + double($y) / [llength $loads]}]
     }
-    insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] \
-      -location [list [to_microns [expr {($driver_x + $load_x) / 2}]] [to_microns [expr {($driver_y + $load_y) / 2}]]] \
-      -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+    set location [list [to_microns [expr {($driver_x + $load_x) / 2}]] [to_microns [expr {($driver_y + $load_y) / 2}]]]
+    if {$all_loads} {
+      insert_buffer -buffer_cell $buffer_cell -net [sta::db_net_to_sta $net] -location $location \
+        -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+    } else {
+      set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+        -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+    }
     incr index
     incr buffered
   }

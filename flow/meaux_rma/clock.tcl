@@ -205,8 +205,9 @@ report_clock_latency -include_internal_latency -scenes $corner
 # ---------------------------------------------------------------------------
 
 # The tree builder moves clock gates to their registers, away from the
-# scan_en tree that placement built for their test enables. Those nets are
-# repaired again with the case analysis lifted.
+# scan_en tree that placement built for their test enables. The repair with
+# the case analysis lifted sees the loads of those nets; their wires are
+# mended in the ECO.
 foreach {port cell} $case_port_buffers {
   unset_case_analysis [get_ports $port]
 }

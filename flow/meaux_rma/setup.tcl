@@ -157,9 +157,9 @@ set routed_repair_rounds 8
 
 # The router's rounds leave slew and load faults on nets whose routes went
 # round the crowded band (329 at SS in a trial, 207 of them on scan_en).
-# The flow's rounds behind them size up each such net's driver, or buffer
-# it where no stronger cell of its kind may be used.
-set eco_rounds          6
+# The flow's rounds behind them size up each such net's driver, then buffer
+# it; in a trial six rounds took 155 of the flow's count to one.
+set eco_rounds          10
 set eco_repairs         {electrical}
 set electrical_buffer   BUFx6f_ASAP7_75t_R
 
