@@ -231,6 +231,9 @@ proc eco_round {report_dir corners round} {
   if {($setup_worst eq "none" || $setup_worst >= 0) && $hold_worst >= 0 && $electrical == 0} {
     return 0
   }
+  if {$eco_repairs eq "electrical" && $electrical == 0} {
+    return 0
+  }
 
   # Cells that the repairs leave as they are stay where their wires are:
   # only new and resized cells are legalized.

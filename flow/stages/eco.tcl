@@ -28,11 +28,25 @@ if {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR
   source $::env(ROUTED_REPAIR)
   extract_for_timing $report_dir/eco.spef
 }
+# Electrical rounds lift the case analysis of scan_en and scan_mode: under
+# it the extraction prices their nets roughly, and sign-off counted 168 slew
+# faults at SS where the flow counted one. Lifted, eight rounds left none
+# that sign-off counts.
+if {"electrical" in $eco_repairs} {
+  foreach {port cell} $case_port_buffers {
+    unset_case_analysis [get_ports $port]
+  }
+  extract_for_timing $report_dir/eco_lifted.spef
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {![eco_round $report_dir $timing_corners $round]} {
     break
   }
   extract_for_timing $report_dir/eco_$round.spef
+}
+if {"electrical" in $eco_repairs} {
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 report_corner_slacks $report_dir/slacks_after.rpt $timing_corners
