@@ -14,11 +14,13 @@ resets.
 
 The signal-level rules of every port are given in the interface
 specification (``interface.rst``), and the implementation in the plan
-(``plan.rst``). Figures that depend on the layout come from the layouts of
-run 09 (the partition of ``4994116`` with the RTL of ``222f98b``, the top of
-``6a6bbc8``). They are marked "run-09 layout", in the text or as a column
-head, and change with any new outline. The rules that produce them hold for
-any outline.
+(``plan.rst``). Figures that depend on the layout come from run 11, in
+which ``make signoff`` built both levels from a clean clone with the RTL of
+``222f98b`` and signed them off: the partition at commit ``95c252e`` and the
+top at ``03e2ca5``, whose partition layout is the same. They are marked
+"run 11" in the text or as a column head. The trials behind the outlines are
+run 11. Every layout figure changes with any new outline, and the rules that
+produce them hold for any outline.
 
 1 Outline and pins
 ==================
@@ -29,69 +31,86 @@ any outline.
 The top is a 2:1 rectangle whose top-right quarter is notched out for the
 NIC's event-queue block. With the die's lower-left corner at the origin, its
 height H and its width 2H, the outline runs through (0, 0), (2H, 0),
-(2H, H/2), (H, H/2), (H, H) and (0, H). The core lies 1.08 um inside every
-edge, the notch's two edges included. The floorplan script
+(2H, H/2), (H, H/2), (H, H) and (0, H). The core lies two rows (0.54 um)
+inside every edge, the notch's two edges included. The floorplan script
 (``flow/meaux_rma/floorplan.tcl``) takes H/2 as the larger of two needs,
 rounded up to whole rows of 0.27 um:
 
-* the partition row and the crossbar strip above it. The row stands on the
-  first 2.16 um grid line above the core edge, so H/2 holds 2.16 um, the
-  partition's height and the strip.
-* 52% utilization of the top's own scan netlist, SRAMs and taps over its
-  core outside the partitions.
+* the partition row and a crossbar strip of at least 14 um above it. The
+  row stands on the first 2.16 um grid line above the core edge, so H/2
+  holds 2.16 um, the partition's height and the strip.
+* 52% utilization over the top's core outside the partitions. The need
+  counts the top's own scan netlist, grown by 24.1% for what placement adds
+  (the growth measured in run 09, SRAMs aside), its SRAMs and its taps.
 
-The partition is a square sized from its scan netlist at 58% utilization
-(``plan.rst``, section 6.2), with its core 1.08 um inside its die. The
-outline figures are listed below. In run 09 the crossbar strip was 30 um,
-and the utilization need also counted hold buffers for a tenth of the scan
-flops and five for each SRAM input.
+The crossbar strip then takes the height that the outline leaves above the
+partition row. The partition is nearly square. Its height in rows is taken
+first from the area of its scan netlist, grown by 5% for placement, and its
+taps at 58% utilization, and its width then follows from the same area
+(``plan.rst``, section 6.2). Its core lies 0.54 um inside its die. The
+outline figures are listed below.
 
 ========================  ================================  ====================================
-Figure                    Rule                              Run-09 layout
+Figure                    Rule                              Run 10
 ========================  ================================  ====================================
-Top die                   2H x H, top-right quarter         530.280 x 265.140 um
+Top die                   2H x H, top-right quarter         481.680 x 240.840 um
                           notched out
-Top bounding box          2H x H                            140,598 um2
-Top die area              three quarters of 2H x H          105,448.8 um2
-Top core                  1.08 um inside every edge         528.120 x 262.980 um, the notch's
-                                                            inner corner at (264.060, 131.490)
-Height set by             the larger need                   partition row and a 30 um strip,
-                                                            264.66 um, against 237.79 um for
-                                                            utilization
-Partition die             square from the scan netlist      100.116 x 100.170 um
+Top bounding box          2H x H                            116,007.8 um2
+Top die area              three quarters of 2H x H          87,005.9 um2
+Top core                  0.54 um inside every edge         480.600 x 239.760 um, the notch's
+                                                            inner corner at (240.300, 119.880)
+Height set by             the larger need                   utilization, 240.64 um, against
+                                                            233.74 um for the partition row
+                                                            and a 14 um strip
+Crossbar strip            the height left above the         17.55 um, from the row's top edge
+                          partition row                     at y = 102.870 um to the notch at
+                                                            y = 120.420 um
+Partition die             rows from the scan netlist,       100.332 x 100.710 um
+                          then the width                    (10,104.4 um2)
+Partition core            0.54 um inside every edge         99.252 x 99.630 um
 ========================  ================================  ====================================
 
-The top's limits file (``signoff/meaux_rma.limits.toml``) bounds its
-bounding box at 118,000 um2 (about 486 x 243 um), and the partition's file
-bounds the partition at 10,300 um2. Both goals were added after run 09, which
-did not check them, and the run-09 top exceeds its bound.
+In run 11 the partition places at 57.8%, and the top at 50.8% of its core
+outside the partitions. The top's limits file
+(``signoff/meaux_rma.limits.toml``) bounds its bounding box at 118,000 um2
+and the partition's file bounds the partition at 10,300 um2. Both run-11
+outlines lie within their bounds, and sign-off's verdicts on them are
+[run 11: outline goals of both levels].
 
 1.2 Placement inside the outline
 --------------------------------
 
 The partitions stand in port order along the bottom edge, ``u_port0`` at the
 left, at one pitch of the partition's width and an 8 um channel rounded to a
-0.432 um grid. In the run-09 layout the row ends 8 um from the core's right
-edge. The four bank columns of SRAMs stand against the top edge in the
-upper-left quadrant, the crossbar runs below them and through the strip
-above the partition row, the host port lies at the left edge beside its pins
-and the event port at the notch's inner corner. The clock generator has a 16 by 8 um fence at the
-middle of the partition row's top edge. The placements of the run-09 layout
-are listed below.
+0.432 um grid. The row starts 10 um from the core's left edge, rounded up to
+the same grid, so that it lies nearest the banks and the crossbar, and the
+space right of ``u_port3`` is left free. The four bank columns of SRAMs stand
+against the top edge in the upper-left quadrant, each with its tag SRAM at
+its foot, and end about 24 um short of the notch. The crossbar runs below
+them and through the strip above the partition row, the host port lies at
+the left edge beside its pins and the event port at the notch's inner
+corner. The clock generator has a 16 by 8 um fence at the middle of the
+partition row's top edge. The placements of run 11 are listed below.
 
 ========================  ===========================================================
-Item                      Run-09 layout
+Item                      Run 10
 ========================  ===========================================================
-Partitions                lower-left corners at x = 96.768, 204.768, 312.768 and
-                          420.768 um and y = 2.160 um, a pitch of 108.0 um with
-                          channels of 7.884 um
-Clock generator fence     (300.984, 104.330) to (316.984, 112.330) um
+Partitions                lower-left corners at x = 10.800, 119.232, 227.664 and
+                          336.096 um and y = 2.160 um, a pitch of 108.432 um with
+                          channels of 8.100 um
+Beside the row            10.800 um from the die's left edge to ``u_port0``, and
+                          45.252 um from the right edge of ``u_port3``
+                          (x = 436.428 um) to the die's right edge
+Bank columns              from x = 22.518 to 216.312 um, data SRAMs at
+                          y = 155.520 um, tag SRAMs at y = 131.760 um
+Clock generator fence     (215.614, 104.870) to (231.614, 112.870) um
 ========================  ===========================================================
 
 .. figure:: images/meaux_rma_route.png
 
-   Top level after routing (run-09 layout): SRAM columns at the upper left,
-   the crossbar band, and the four partitions along the bottom.
+   Top level after routing (run 11): SRAM columns at the upper left, the
+   crossbar band, and the four partitions along the bottom, with the space
+   right of ``u_port3`` left free.
 
 1.3 Pin map
 -----------
@@ -102,53 +121,53 @@ its span, in the order of its port patterns, each bus in bit order and the
 ports of one pattern by name, and snaps every pin to a track of its layer. A
 row that would leave less than two tracks for each pin stops the floorplan.
 The rows are listed below, counted from the lower or left end of each span.
-Positions in the run-09 layout are pin centres in um from the die's
-lower-left corner.
+Positions in run 11 are pin centres in um from the die's lower-left corner,
+read from the final layout.
 
 =================  ========================================  ===========================  =====  ===============================
-Interface          Ports in order                            Edge and span                Layer  Run-09 layout
+Interface          Ports in order                            Edge and span                Layer  Run 10
 =================  ========================================  ===========================  =====  ===============================
-Scan, reset, ring  ``scan_en``, ``scan_mode``, ``scan_in``,  left edge, 0.45 H to         M4     y = 119.388 to 129.852
+Scan, reset, ring  ``scan_en``, ``scan_mode``, ``scan_in``,  left edge, 0.45 H to         M4     y = 108.444 to 117.948
                    ``scan_out``, ``rst_core_n``,             0.49 H
                    ``rst_evt_n``, ``rst_port_n``,
                    ``rst_ring_n``, ``clk_ring``,
                    ``ring_in_data``, ``ring_in_valid``,
                    ``ring_out_data``, ``ring_out_valid``
                    (89 pins)
-Host memory        ``host_req_addr``, ``host_req_be``,       left edge, 0.50 H to         M4     y = 132.636 to 262.428
+Host memory        ``host_req_addr``, ``host_req_be``,       left edge, 0.50 H to         M4     y = 120.492 to 238.380
                    ``host_req_data``, ``host_req_ready``,    0.99 H
                    ``host_req_valid``, ``host_req_write``,
                    ``host_restart``, ``host_restart_ack``,
                    ``host_rsp_data``, ``host_rsp_ready``,
                    ``host_rsp_valid`` (1,129 pins)
-Network port N     ``netN_in_valid``, ``netN_in_data``,      bottom edge, each pin        M5     x = 97.884 to 195.804 (N = 0),
-                   ``netN_in_credit``, then                  under the pin of                    205.884 to 303.804,
-                   ``netN_out_valid``, ``netN_out_data``,    ``u_portN`` that it feeds           313.884 to 411.804,
-                   ``netN_out_credit``, ``netN_link_up``,                                        421.884 to 519.804
+Network port N     ``netN_in_valid``, ``netN_in_data``,      bottom edge, each pin        M5     x = 11.916 to 110.028 (N = 0),
+                   ``netN_in_credit``, then                  under the pin of                    120.348 to 218.460,
+                   ``netN_out_valid``, ``netN_out_data``,    ``u_portN`` that it feeds           228.780 to 326.892,
+                   ``netN_out_credit``, ``netN_link_up``,                                        337.212 to 435.324
                    ``netN_peer_up`` (518 pins)
-Port phase         ``clk_port_phase``                        bottom edge, middle of the   M5     x = 308.844
+Port phase         ``clk_port_phase``                        bottom edge, middle of the   M5     x = 223.596
                                                              channel between
                                                              ``u_port1`` and ``u_port2``
-Clock and event    ``clk_core``, ``clk_evt_phase``,          the notch's vertical edge,   M4     x = 264.992, y = 134.172,
-                   ``evt_valid``, ``evt_ready``              from 1.08 um above its              135.132, 136.140, 137.148
+Clock and event    ``clk_core``, ``clk_evt_phase``,          the notch's vertical edge,   M4     x = 240.692, y = 121.452,
+                   ``evt_valid``, ``evt_ready``              from 0.54 um above its              122.460, 123.468, 124.476
                                                              inner corner at a 1.0 um
                                                              pitch
-Event data         ``evt_data`` (128 pins)                   the notch's horizontal       M5     y = 132.422, x = 266.364 to
-                                                             edge, over 32 um from               298.092
-                                                             1.08 um right of its
+Event data         ``evt_data`` (128 pins)                   the notch's horizontal       M5     y = 120.272, x = 241.500 to
+                                                             edge, over 32 um from               273.276
+                                                             0.54 um right of its
                                                              inner corner
-Supplies           ``VDD``, ``VSS``                          straps over the whole die    M7     49 straps of each
-                                                             (section 4)
+Supplies           ``VDD``, ``VSS``                          straps over the whole die    M7     44 straps of ``VDD`` and 45
+                                                             (section 4)                         of ``VSS``
 =================  ========================================  ===========================  =====  ===============================
 
 A network port's pins follow the partition's own bottom rows, inputs over
 0.01 to 0.49 of its width and outputs over 0.51 to 0.99, so that each port's
-pins lie right under its partition (run-09 layout: ``net0_in_*`` at
-x = 97.884 to 145.740, and ``net0_out_*``, ``net0_link_up`` and
-``net0_peer_up`` at 147.900 to 195.804). The host row sets the least die
-height that the pin rules allow, since 1,129 pins at two M4 tracks
-(0.096 um) each over 0.49 H need H of at least 221.2 um. The row of scan,
-reset and ring pins needs 213.6 um.
+pins lie right under its partition (run 11: ``net0_in_*`` at x = 11.916 to
+59.868, and ``net0_out_*``, ``net0_link_up`` and ``net0_peer_up`` at 62.076
+to 110.028). All 2,072 network pins stand at the x of the partition pin
+that they join. The host row sets the least die height that the pin rules
+allow, since 1,129 pins at two M4 tracks (0.096 um) each over 0.49 H need H
+of at least 221.2 um. The row of scan, reset and ring pins needs 213.6 um.
 
 1.4 Pin layers and shapes
 -------------------------
@@ -180,15 +199,15 @@ Over the partitions                     M1 to M5 (partition), M6 and    M8, M9
 Notch                                   none                            every layer
 ======================================  ==============================  ===============
 
-The DEF of the run-09 layout holds no shape on M8, M9 or Pad. The NIC must
-place nothing inside the outline below M8, and its grid takes M8 to feed the
-top's M7 straps (section 4). Its wires and pins along the notch's edges keep
-the layer's spacing from the top's pins there. Inside the outline the top
-keeps its own cell keep-outs, a 2 um halo around every SRAM and partition
-and the channels between partitions up to 2 um above the partitions' top
-edge. In the run-09 layout the strips beside the first and the last
-partition were kept free as well, up to y = 104.33 um. These keep-outs need
-nothing from the NIC.
+The final DEF of run 11 holds no shape on M8, M9 or Pad. The NIC must place
+nothing inside the outline below M8, and its grid takes M8 to feed the top's
+M7 straps (section 4). Its wires and pins along the notch's edges keep the
+layer's spacing from the top's pins there. Inside the outline the top keeps
+its own cell keep-outs: a 2 um halo around every SRAM and partition, and up
+to 2 um above the partitions' top edge the 10 um channel left of partition
+0, the channels between partitions and everything right of partition 3. In
+run 11 these reach y = 104.870 um, and the top has no cell below that line.
+These keep-outs need nothing from the NIC.
 
 2 Clocks
 ========
@@ -263,34 +282,36 @@ The specification limits the insertion delay from the ``clk_core`` pin to
 600 ps for ``clk_core`` and 710 ps for the divided clocks, the skew within
 each domain to 100 ps, and the gap between ``clk_core`` and clk_port at every
 partition's crossing registers to 50 ps (section 7). The flat clock report
-(``make clock-report``) on the run-09 layout gives the arrivals below, in ps
-from each clock's source pin, as the least, mean and largest over every
-register clock pin of the domain. SRAM clock pins and the divider flops are
-not counted.
+(``make clock-report``) of run 11 gives the arrivals below, in ps from each clock's source pin, as the least,
+mean and largest over every register clock pin of the domain. SRAM clock
+pins and the divider flops are not counted.
 
 ==========  ======  =========  =======================  =======================  =====
 Clock       Mode    Registers  SS (skew)                FF (skew)                Limit
 ==========  ======  =========  =======================  =======================  =====
-clk_core    func    20,137     452.7, 483.8, 514.7      284.1, 310.5, 334.5      600
-                               (62.0)                   (50.4)
-clk_port    func    37,716     483.8, 492.6, 501.6      305.8, 315.6, 322.2      710
-                               (17.8)                   (16.5)
-clk_evt     func    133        364.4, 376.6, 386.5      226.5, 234.8, 240.7      710
-                               (22.1)                   (14.1)
-clk_ring    func    890        258.1, 265.7, 278.1      172.3, 182.5, 197.6      none
-                               (20.0)                   (25.3)
-clk_core    shift   20,137     387.1, 418.2, 449.1      242.1, 268.5, 292.5      600
-                               (62.0)                   (50.4)
-clk_port    shift   37,716     401.9, 410.8, 419.8      261.7, 271.5, 278.1      710
-                               (17.8)                   (16.5)
-clk_evt     shift   133        291.7, 304.0, 313.9      187.1, 195.4, 201.3      710
-                               (22.1)                   (14.1)
-clk_ring    shift   890        258.1, 265.7, 278.1      172.3, 182.5, 197.6      none
-                               (20.0)                   (25.3)
+clk_core    func    20,137     409.7, 446.1, 500.3      255.7, 283.5, 326.2      600
+                               (90.6)                   (70.5)
+clk_port    func    37,716     450.8, 462.4, 472.5      281.5, 291.5, 300.2      710
+                               (21.7)                   (18.7)
+clk_evt     func    133        313.0, 319.7, 330.9      192.1, 196.0, 198.8      710
+                               (17.9)                   (6.7)
+clk_ring    func    890        248.1, 255.1, 265.3      165.1, 175.9, 188.2      none
+                               (17.2)                   (23.1)
+clk_core    shift   20,137     347.7, 384.1, 438.3      216.0, 243.8, 286.6      600
+                               (90.6)                   (70.5)
+clk_port    shift   37,716     369.5, 381.1, 391.2      238.2, 248.1, 256.9      710
+                               (21.7)                   (18.7)
+clk_evt     shift   133        244.1, 250.8, 262.1      154.8, 158.7, 161.5      710
+                               (17.9)                   (6.7)
+clk_ring    shift   890        248.1, 255.1, 265.3      165.1, 175.9, 188.2      none
+                               (17.2)                   (23.1)
 ==========  ======  =========  =======================  =======================  =====
 
-Every figure passed its limit. The SS reports are kept in ``runs/excerpts/``,
-and the FF reports of the same run in ``build/flat``.
+Every figure passed its limit. The skew of ``clk_core`` has the least margin,
+90.6 ps at SS against 100 ps, and its latest register in both modes and
+corners is in the event port's completion queue. The reports of run 11 stand
+in ``build/flat``, and excerpts of them in ``runs/excerpts/``. Sign-off's clocks check on the final run-11 top gives
+[run 11: clocks check of the top].
 
 2.4 What the chip's tree must match
 -----------------------------------
@@ -311,27 +332,57 @@ registers, the partitions' included. The means below are the flat clock
 report's (section 2.3).
 
 ========  ======================  ======================================  ===========================
-Clock     Ports                   Reference                               Run-09 layout, SS / FF
+Clock     Ports                   Reference                               Run 10, layout before the
+                                                                          electrical ECO, SS / FF
 ========  ======================  ======================================  ===========================
-clk_core  ``host_*``, phase       mean arrival of the top's clk_core      483.8 / 310.5 ps
+clk_core  ``host_*``, phase       mean arrival of the top's clk_core      446.1 / 283.4 ps
           outputs, ``scan_*``     registers
-clk_evt   ``evt_*``               mean arrival of the event port's        376.6 / 234.8 ps
+clk_evt   ``evt_*``               mean arrival of the event port's        319.9 / 196.1 ps
                                   clk_evt registers
-clk_ring  ``ring_*``              mean arrival of the ring registers      265.7 / 182.5 ps
-clk_port  ``netN_*``              the ideal clk_port edge in the top's    the ideal edge in the top's
-                                  sign-off, because every clk_port        sign-off, 492.6 / 315.6 ps
-                                  register stands in a partition          in flat timing
-                                  (run 07), and the flat mean in flat
-                                  timing
+clk_ring  ``ring_*``              mean arrival of the ring registers      255.2 / 175.9 ps
+clk_port  ``netN_*``              clk_port at its source, the clock       the source in the top's
+                                  generator's mux output, in the top's    sign-off, 462.5 / 291.5 ps
+                                  sign-off, because every clk_port        in flat timing
+                                  register stands in a partition, and
+                                  the flat mean in flat timing
 ========  ======================  ======================================  ===========================
 
-Both kinds of timing met the network budgets in run 09, at SS and FF. Each
-of the four checks at a port (setup and hold, into the block and into the
-NIC) only gets easier as the reference moves one way, so a transport block
-clocked anywhere between the ideal edge and the flat mean meets them as
-well. That follows from the two runs and was not run itself. The top meets
-hold from the ideal edge with hold buffers on the network input nets, whose
-slew is an open item (section 8).
+The network nets carry no cell of the top. Each of the 2,072 nets joins its
+pin straight to the partition pin above it, across the 2.16 um between the
+die's edge and the partition (run 11), and the partition owns their timing.
+The top's sign-off counts the network budgets from clk_port as it leaves
+the clock generator's mux, while the partitions' clk_port registers take
+their clock later, by the delay of the trunks and of the partition's own
+tree. The partition's constraints record that delay as up to 230 ps at SS,
+on a trial outline of run 10 (trial B). They therefore start the hold budget of the
+network inputs 250 ps before the partition's own mean clk_port arrival, so
+that the delay that hold needs is placed inside the partition beside its
+pins, and they give the inputs and outputs 950 ps for setup, the top's
+900 ps and 50 ps for the wire and the top's tree. For the NIC this means
+the following.
+
+* The partition's hold repair covers data at its network inputs that
+  changes from the clk_port edge at the clock generator's mux on, which is
+  the top's 0 ps minimum, as long as the partition's registers take clk_port
+  no more than 250 ps after that edge. A transport block whose registers
+  take their clock at that edge or later needs no hold delay of its own on
+  these nets.
+* At a network input the NIC's driver sees the partition's own pin buffer
+  over about 2 um of the top's wire, and a network output is driven by the
+  partition's pin buffer over the same, with no top cell between.
+* The top's sign-off times the partitions from their views, with the
+  trunks' delay and the delay inside the partition included, so it checks
+  that the partition's hold delay covers the real delay from the source
+  edge to the partition's registers.
+
+Each of the four checks at a port (setup and hold, into the block and into
+the NIC) only gets easier as the reference moves one way. Once the top's
+sign-off and flat timing both meet the network budgets, a transport block
+clocked anywhere between the clk_port source and the flat mean meets them
+as well. That follows from the two kinds of timing and is not run itself.
+Both met the network budgets at SS and FF in run 09. On the run-11 layouts
+the top's sign-off gives [run 11: top slack at the network pins, setup SS
+and hold FF], and no flat timing of these layouts is quoted in this sheet.
 
 3 Resets
 ========
@@ -435,7 +486,7 @@ netlists (four-state run, run 09). Data buses are not checked there.
 
 The phase output registers leave reset by the core's synchronizer, and the
 dividers by the clock generator's own synchronizer. Both sample the same
-pin, from the top's own clock branch in the run-09 layout, so a release of
+pin, from the top's own clock branch in the run-11 layout, so a release of
 ``rst_core_n`` that falls within their sampling windows can let them resolve
 one ``clk_core`` cycle apart. Read from the RTL, if the core's synchronizer
 releases first, both phase outputs are high for two cycles in a row before
@@ -485,37 +536,43 @@ Layer  Level   Direction   Width  Spacing  Pitch  Offset  Use
 M1     both    horizontal  0.018  --       row    --      cell rails
 M2     both    horizontal  0.018  --       row    --      cell rails
 M5     part.   vertical    0.120  0.072    5.4    2.7     the partition's straps and pins
-M5     top     vertical    0.120  0.072    5.4    2.7     to the SRAMs' M4 rails
-M6     top     horizontal  0.288  0.096    5.4    2.7     to the partitions' M5 pins
+M5     top     vertical    0.120  0.072    10.8   2.7     to the SRAMs' M4 rails
+M6     top     horizontal  0.288  0.096    10.8   2.7     to the partitions' M5 pins
 M7     top     vertical    0.544  0.128    10.8   5.4     supply pins
 =====  ======  ==========  =====  =======  =====  ======  =================================
 
-Each M7 pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um apart, and
-the straps run over the whole height of the core (run-09 layout: 49 of
-each). M6 and M7 are joined by vias at a cut pitch of 0.08 um. The NIC's grid feeds
-every M7 strap from M8 every 20 um along it, and those points are the
-sources of the block's IR analysis.
+The top's M5 and M6 straps stand every 10.8 um, twice the partition's M5
+pitch, which leaves their tracks to the crossbar's wires over the
+partitions. A trial of run 10 (G1) with the top's straps every 5.4 um did not
+route clean. Each M7 pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um
+apart, and the straps run over the whole height of the core, up to the notch
+in its right half. In run 11 the first pitch lies at x = 5.94 um and the last at the
+core's right edge, where only its ``VSS`` strap fits, so there are 44
+``VDD`` and 45 ``VSS`` straps. M6 and M7 are joined by vias at a cut pitch
+of 0.08 um. The NIC's grid feeds every M7 strap from M8 every 20 um along
+it, and those points are the sources of the block's IR analysis.
 
 4.2 IR drop and power
 ---------------------
 
 The specification allows 3% static drop on each rail. Because the drops of
 the two levels add, the limits files give the top 2.0% and each partition
-1.0%. The IR split (``make ir-split``) on the sign-off runs of the run-09
-layouts gives the drops below, in percent of the supply.
+1.0%. The IR split (``make ir-split``) on the sign-off of the run-11 layouts
+gives the drops below, in percent of the supply.
 
-====  =============  ============  =====  ======
-Rail  ``meaux_rma``  ``rma_port``  Sum    Budget
-====  =============  ============  =====  ======
-VDD   0.91           0.16          1.06   3.00
-VSS   0.90           0.17          1.07   3.00
-====  =============  ============  =====  ======
+====  ==========================  ==========================  ==========================  ======
+Rail  ``meaux_rma``               ``rma_port``                Sum                         Budget
+====  ==========================  ==========================  ==========================  ======
+VDD   [run 11: IR VDD, top]       [run 11: IR VDD, port]      [run 11: IR VDD, sum]       3.00
+VSS   [run 11: IR VSS, top]       [run 11: IR VSS, port]      [run 11: IR VSS, sum]       3.00
+====  ==========================  ==========================  ==========================  ======
 
-These drops rest on the power of run 09, 120.9 mW for the top with each
-partition at its own run's 4.08 mW. The SRAMs' power is not computed from
-their views but set in the limits file, 6 mW for each ``fakeram_256x128``
-and 3 mW for each ``fakeram7_128x64``. That is 60 mW for the 12 SRAMs, about
-half of the top's power, so the power and the drop are estimates.
+These drops rest on the power of run 11, [run 11: top power] for the top
+with each partition at [run 11: partition power]. The SRAMs' power is not
+computed from their views but set in the limits file, 6 mW for each
+``fakeram_256x128`` and 3 mW for each ``fakeram7_128x64``. That is 60 mW for
+the 12 SRAMs, about half of the top's 120.9 mW in run 09, so the power and
+the drop are estimates.
 
 5 Scan
 ======
@@ -531,18 +588,17 @@ the clock order ``clk_core``, ``clk_ring``, ``clk_core``, clk_evt, then chain k
 of ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, and leaves at
 ``scan_out[k]``. Inside a partition the order is ``clk_core``, ``clk_ring``,
 ``clk_core``, clk_port. The ASAP7 scan flops have only an inverting output,
-so each chain inverts the data at every stage. The chain figures of the
-run-09 layouts are listed below.
+so each chain inverts the data at every stage. The chain figures of run 11,
+from the chain reports of the placement stage, are listed below.
 
 ========================  ======================================  =========================
 Figure                    Top, own flops                          Each partition copy
 ========================  ======================================  =========================
 Flops per chain           1,945 to 1,946 (15,565 in all)          1,351 to 1,352 (10,813)
-Lockup latches            12 (1 to 3 a chain)                     22 (2 to 4 a chain)
-Clocks in a chain         ``clk_core`` alone in five chains,      ``clk_core``, clk_port in
-                          with ``clk_ring`` in chain 0 and        five chains, with
-                          clk_evt in chains 5 and 6               ``clk_ring`` in chains 2
-                                                                  to 4
+Lockup latches            13 (1 to 3 a chain)                     18 (2 to 4 a chain)
+Clocks in a chain         ``clk_core`` alone in chains 1 to 4,    ``clk_core``, clk_port in
+                          with ``clk_ring`` in chain 0 and        every chain, with
+                          clk_evt in chains 5 to 7                ``clk_ring`` in chain 7
 Whole chain, pin to pin   7,349 to 7,354 flops, so one load
                           takes 7,354 shift cycles (73.5 us at
                           100 MHz)
@@ -595,12 +651,16 @@ shift constraints leave ``scan_en`` free, so they also time capture cycles at
 clock's mean arrival, and ``scan_out`` settles at least 3 ns before the next
 edge (section 6.3). ``scan_en`` enters through a delay cell (``HB4xp67``) and a
 buffer tree, because shift checks hold from a ``scan_en`` that may change at
-the clock edge.
+the clock edge. The partition's flow also repairs that hold, and the top's
+does not.
 
-In run 09 the shift mode met setup and hold at SS and FF in sign-off and in
-flat timing, and a simulation of the netlists shifted through all eight
-chains at each level (scan shift check). The scan shift check is a
-zero-delay netlist simulation, so its timing rests on the static checks.
+On the run-11 layouts sign-off gives [run 11: shift-mode setup at SS and
+hold at FF, both levels]. In run 09 the shift mode met setup and hold at SS
+and FF in sign-off and in flat timing, and a simulation of the netlists
+shifted through all eight chains at each level (scan shift check). No scan
+shift result of the run-11 netlists is quoted in this sheet. The scan shift
+check is a zero-delay netlist simulation, so its timing rests on the static
+checks.
 
 6 Constraints
 =============
@@ -678,15 +738,18 @@ Resets        ``rst_*``                                 none      1,111 ps  --  
 ============  ========================================  ========  ========  ======  ====================================
 
 The partition's own budgets (``constraints/rma_port.common.sdc``) face only
-the top and ask nothing of the NIC. Sign-off's sdc check passed both levels'
-budgets in run 09.
+the top and ask nothing of the NIC. Its network budgets, which also set
+where the hold delay of the network inputs is placed, are given in section
+2.4. Sign-off's sdc check passed both levels' budgets in run 09, and on the
+run-11 layouts it gives [run 11: sdc check of both levels].
 
 6.4 Timing exceptions
 ---------------------
 
 The constraints have no multicycle path. Every exception is listed below
 with its reason. Sign-off counted 10 exceptions over 214 end points at the
-top and 9 over 166 in the partition (run-09 layouts).
+top and 9 over 166 in the partition in run 09, and
+[run 11: exceptions and end points of both levels] in run 11.
 
 ==================  =========================================  =====  =====  ==============================================
 Exception           Constraint                                 Mode   Level  Reason
@@ -749,21 +812,24 @@ A copy whose crossing registers of either clock are not found gets a FAIL
 line of its own. The last line gives the session's count, for example
 ``clock_report func SS: 8 passed, 0 failed`` (four clocks and four copies),
 and a session passes only with no failure. Read worst_pair against the limit
-for each copy. mean_gap shows which clock arrives later on average. The worst pairs of the run-09 layouts are listed
-below, in ps.
+for each copy. mean_gap shows which clock arrives later on average. The
+worst pairs of run 11 are listed below, in ps.
 
 ========  =======  =======  ========  ========
 Copy      func SS  func FF  shift SS  shift FF
 ========  =======  =======  ========  ========
-u_port0   13.4     8.2      29.7      10.3
-u_port1   12.8     7.9      29.1      10.0
-u_port2   20.1     13.5     36.3      15.6
-u_port3   20.7     14.0     37.0      16.1
+u_port0   12.8     10.6     18.2      9.2
+u_port1   13.7     11.3     17.4      8.5
+u_port2   11.8     15.4     31.1      19.1
+u_port3   12.7     16.2     32.0      19.9
 ========  =======  =======  ========  ========
 
 Every copy passed in every session, and the shift mode at SS has the widest
-pairs. A fault case (``make clock-report-fault``) makes a trunk buffer of
-one partition's clk_port 150 ps late and must fail that copy.
+pairs. In ``u_port2`` and ``u_port3`` clk_port reaches the crossing
+registers first in every session (mean_gap of -5.2 to -25.3 ps), and in
+``u_port0`` and ``u_port1`` it does so only in the shift mode. A fault case
+(``make clock-report-fault``) makes a trunk buffer of one partition's
+clk_port 150 ps late and must fail that copy.
 
 8 Sign-off
 ==========
@@ -771,35 +837,30 @@ one partition's clk_port 150 ps late and must fail that copy.
 8.1 What was run
 ----------------
 
-The partition is signed off and the top is not. The runs behind this sheet
-are listed below.
+The runs behind this sheet are listed below. Run 09, on the earlier
+outlines, is recorded in ``runs/09_whole_signoff.rst``.
 
 ============================  ============================================================
 Run                           Result
 ============================  ============================================================
-Partition sign-off, run 09    SIGNOFF PASS with 26 checks, among them bench, gate-level
-                              runs, coverage, mutants, equivalence to the synthesized
-                              netlist and to the RTL, crossings, structure, slack
-                              (+38.4 ps setup at SS, +2.8 ps hold at FF), electrical,
-                              routing, DRC, LVS, power and IR drop
-Top sign-off, run 09          23 checks passed, among them bench, gate-level runs,
-                              coverage, mutants, DRC, LVS, routing, power, IR drop,
-                              clocks, sdc, exceptions and levels. Structure, crossings,
-                              rtl and equiv failed for missing entries of the top's
-                              configuration, and electrical for 166 slew faults at SS,
-                              9 at TT and 7 at FF. Slack is open, with setup -0.2 ps at
-                              one crossbar register in func at SS and hold +3.3 ps.
-Top, four checks again        structure, crossings, rtl and equiv passed on the same
-                              layout, run alone with ``--only``, once ``a0cbf73`` had
-                              added the lockup latches, reset synchronizers, ring
-                              handshake, partition reset pins and the scan input of
-                              ``u_port0`` to the configuration
-Own checks, run 09            The clock report passed at SS and FF in both modes. Flat
-                              timing met every mode and corner but func SS, where two
-                              ``scan_in`` ends miss by up to 10.9 ps. SLVT share, scan
-                              shift and the four-state run passed, and utilization
-                              failed (top 39.7%, partition 63.1%).
-IR split, run 09              passed, 1.07% at worst (VSS)
+Layouts, run 11               Both levels built by the flow from a clean clone of
+                              ``95c252e``. The partition places at 57.8% and the top at
+                              50.8% outside the partitions. The flow's final reports
+                              give setup +26.92 ps at SS and hold +4.36 ps at FF in
+                              the partition, and setup +4.05 ps at SS and hold
+                              +11.76 ps at FF at the top, with no DRC, wiring or
+                              antenna fault at either level. After its ten
+                              electrical rounds the top keeps one slew fault
+                              (343.5 ps against 320 ps at ``load_slew22431/A``), and
+                              the partition none.
+Clock report, run 11          passed at SS and FF in both modes, on the top layout
+                              before the electrical ECO (sections 2.3 and 7)
+Partition sign-off, run 11    [run 11: partition verdict and checks], slack
+                              [run 11: partition setup at SS and hold at FF]
+Top sign-off, run 11          [run 11: top verdict and checks], slack
+                              [run 11: top setup at SS and hold at FF], electrical
+                              [run 11: top slew and load faults by corner]
+IR split, run 11              [run 11: IR split verdict and worst rail] (section 4.2)
 ============================  ============================================================
 
 The open items of both levels are kept in ``signoff/pending``.
@@ -895,8 +956,10 @@ compared, and by the same reasoning they may be optimistic on those pins.
 
 ``make handoff-check`` passed on the run-09 layouts, with 0 of 444 judged
 rows failing, 56 rows not judged and every pin of both LEFs matching its GDS
-(1,030 pins of the partition, 3,425 of the top). The least and largest
-differences of the judged rows, views less flat, are listed below in ps.
+(1,030 pins of the partition, 3,425 of the top). It has not been run on the
+run-11 layouts, so every figure of this section is still that of run 09.
+The least and largest differences of the judged rows, views less flat, are
+listed below in ps.
 
 ======  ======  ==============  ==============  ===========
 Mode    Corner  Setup           Hold            Judged rows
@@ -925,19 +988,25 @@ The limits below apply to every figure of this sheet.
   FF, among them the bank's data SRAM read into the ALU and the hold buffers
   at the SRAM inputs, is the typical view with a 10% derate, and so an
   estimate.
-* The SRAMs' power (6 and 3 mW each) is an estimate, and the top's 120.9 mW
-  and its IR drop rest on it (section 4.2). The IR figures are static drop.
+* The SRAMs' power (6 and 3 mW each) is an estimate, and the top's power
+  ([run 11: top power]) and its IR drop rest on it (section 4.2). The IR
+  figures are static drop.
 * The kit ships no layout of the SRAMs, so their cells are empty in the
   top's GDS, and DRC and LVS do not see inside them. The kit ships no model
   of ``fakeram7_128x64``, and every simulation uses the project's own.
 * The SRAM clock pins are not in the clock report's skew and insertion
   figures.
-* Sign-off reported its antenna check not applicable at either level (with
-  frozen, rebuilt, faults and record), so no antenna figure comes from
-  sign-off. The flow's own antenna check reports no fault on both run-09
-  layouts.
-* The top has had no whole sign-off run since ``a0cbf73``. The outline
-  goals were added after run 09 and have not been run.
+* In run 09 sign-off reported its antenna check not applicable at either
+  level (with frozen, rebuilt, faults and record), so no antenna figure came
+  from sign-off. In run 11 it reports [run 11: antenna check of both
+  levels]. The flow's own antenna check reports no fault on either run-11
+  layout.
+* Every figure marked [run 11: ...] awaits the sign-off of the run-11
+  layouts. No flat timing, scan shift check or hand-off check of the run-11
+  layouts is quoted in this sheet.
+* The clock and crossing figures of run 11 were taken on the top layout
+  before the ECO stage's electrical rounds, which then resized drivers and
+  added buffers in the final top.
 * No test patterns were generated, and no fault coverage is claimed. The
   scan shift check is a zero-delay simulation.
 * No run includes the NIC's own clock tree, grid or partners. The budgets,
@@ -945,5 +1014,5 @@ The limits below apply to every figure of this sheet.
   stand for them.
 * The reset race of the phase outputs (section 3.3) was found by reading the
   RTL and no run exercises it.
-* The figures marked run-09 layout change with any new outline, and so do
-  the sign-off results of section 8.1.
+* The figures marked run 11 change with any new outline, and so do the
+  sign-off results of section 8.1.

@@ -82,3 +82,69 @@ routes' detours were known.
 The route stage now repairs setup on the global routes, before the detailed
 route (trial H2): the worst slack on the global routes went from -489 to
 -58 ps.
+
+With the repair on global routes, an incremental route of the changed nets
+left the detailed route with 9,072 violations after six rounds (H2). Routing
+every net again behind the repair (H3) gave -70 ps on the global routes and
+a detailed route with no violation after eight rounds; on the extracted
+routes setup was +4.3 ps and hold -34 ps at FF before the ECO stage, and
++4.3 ps and +12.1 ps after it.
+
+Slew and load
+=============
+
+The first sign-off check of slack and electrical rules on the H3 layout
+(``--only slack,electrical``) passed every slack item, with setup +3.4 ps
+and hold +6.1 ps, and counted 329 slew faults at SS and one load fault.
+207 of the slew faults were at ``scan_en`` pins of clock gates and scan
+flops. The slew repair that the flow runs after the tree with the case
+analysis of ``scan_en`` lifted saw none of them: the parasitic estimates
+made under the case analysis hold no wires for those nets. Estimating again
+behind the lifted case let the repair buffer them, but the changed trees
+moved the top's cells, and the repair on global routes then left -243 ps
+with 1,026 router violations after seven rounds, so that change was taken
+back.
+
+The ECO stage now follows the router's repair rounds with rounds of its
+own. Each sizes up the driver of every net that breaks a slew or load
+limit, and buffers a net halfway to its failing loads where the driver has
+no stronger cell or was sized up before. On the H3 layout the flow's own
+count went as follows, with no router violation after any round.
+
+=====  ======  =================  ========
+Round  Faults  Drivers sized up   Buffers
+=====  ======  =================  ========
+0      155     --                 --
+1      63      90                 9
+2      8       0                  36
+3      4       3                  5
+4      3       0                  4
+5      3       3                  0
+6      1       0                  3
+=====  ======  =================  ========
+
+Setup stayed at +3.8 ps and hold at +10.6 ps at FF. The top runs ten
+rounds.
+
+On the sign-off build of ``95c252e`` (run 11), the ECO left one fault in
+the flow's count, while sign-off counted 168 slew faults at SS, most at the
+test enables of clock gates. Under the case analysis of ``scan_en`` and
+``scan_mode`` the flow's extraction prices those nets roughly. With the case
+analysis lifted for the electrical rounds, eight rounds left the flow's
+count at none, and sign-off's slew and load items then all passed on that
+layout (``--only slack,electrical``: setup +1.3 ps, hold +5.0 ps).
+
+Ports without a top cell
+========================
+
+Sign-off's electrical check also asks for a buffer or pad at every digital
+port. It reads each partition as a macro, so the 2,072 network ports, which
+meet partition pins alone since the top leaves these nets to the partitions,
+count as unbuffered, although the partition's own buffer takes or drives
+each of those pins. The item stays open in ``signoff/pending`` with a reason
+that starts with ``tool:``, and ``tests/port_buffers.py`` (``make
+port-buffers``) checks those buffers in both levels' routed netlists instead;
+it passed on run 11's netlists and failed on each of its four fault cases.
+A band of rows under the partitions for top-level port buffers, the other way
+to meet the rule, left 255 to 488 router markers in run 08 and was not tried
+again on this outline.

@@ -23,6 +23,9 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 09   rma_port      4994116    sign-off (1st)   +38     0          +2.8    0         0      6,019
 09   rma_port      4994116    sign-off         +38     0          +2.8    0         0      6,019
 09   meaux_rma     6a6bbc8    sign-off         -0.2    -0.2       +3.3    0         0      12,353
+10   meaux_rma     trial E    routing stopped  --      --         --      61        59,929 --
+10   meaux_rma     trial G2   routing          -284    -110,616   +9.1    2         0      --
+10   meaux_rma     trial H3   routing          +4.3    0          +12.1   2         0      --
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -37,3 +40,10 @@ partition run of 09 had the RTL of ``9cd7311`` and stopped in the mutants
 check; the second had the RTL of ``222f98b`` and passed. The top's area in
 run 09 is sign-off's cell area of its own cells, without the SRAMs and the
 partitions.
+
+Runs 10 are trials of the top's outline at its utilization target, built
+from working copies between commits ``59d5930`` and ``d2ec1fd`` and recorded
+in ``runs/10_outline.rst``; their figures are the flow's own reports, and
+their DRC column counts the router's violations (trial E was stopped after
+five rounds).
+
