@@ -75,7 +75,7 @@ outside the partitions. The top's limits file
 (``signoff/meaux_rma.limits.toml``) bounds its bounding box at 118,000 um2
 and the partition's file bounds the partition at 10,300 um2. Both run-11
 outlines lie within their bounds, and sign-off's verdicts on them are
-[run 11: outline goals of both levels].
+that both pass (the goals check).
 
 1.2 Placement inside the outline
 --------------------------------
@@ -310,8 +310,8 @@ clk_ring    shift   890        248.1, 255.1, 265.3      165.1, 175.9, 188.2     
 Every figure passed its limit. The skew of ``clk_core`` has the least margin,
 90.6 ps at SS against 100 ps, and its latest register in both modes and
 corners is in the event port's completion queue. The reports of run 11 stand
-in ``build/flat``, and excerpts of them in ``runs/excerpts/``. Sign-off's clocks check on the final run-11 top gives
-[run 11: clocks check of the top].
+in ``build/flat``, and excerpts of them in ``runs/excerpts/``. Sign-off's
+clocks check passed on the final run-11 top.
 
 2.4 What the chip's tree must match
 -----------------------------------
@@ -381,8 +381,9 @@ sign-off and flat timing both meet the network budgets, a transport block
 clocked anywhere between the clk_port source and the flat mean meets them
 as well. That follows from the two kinds of timing and is not run itself.
 Both met the network budgets at SS and FF in run 09. On the run-11 layouts
-the top's sign-off gives [run 11: top slack at the network pins, setup SS
-and hold FF], and no flat timing of these layouts is quoted in this sheet.
+the top's sign-off met every slack item (worst setup +1.3 ps at SS, worst
+hold +5.0 ps at FF), and flat timing met every group in both modes at SS and
+FF.
 
 3 Resets
 ========
@@ -563,15 +564,18 @@ gives the drops below, in percent of the supply.
 ====  ==========================  ==========================  ==========================  ======
 Rail  ``meaux_rma``               ``rma_port``                Sum                         Budget
 ====  ==========================  ==========================  ==========================  ======
-VDD   [run 11: IR VDD, top]       [run 11: IR VDD, port]      [run 11: IR VDD, sum]       3.00
-VSS   [run 11: IR VSS, top]       [run 11: IR VSS, port]      [run 11: IR VSS, sum]       3.00
+VDD   3.67 (fails 2.00)           0.12                        3.79 (fails)                3.00
+VSS   3.55 (fails 2.00)           0.15                        3.70 (fails)                3.00
 ====  ==========================  ==========================  ==========================  ======
 
-These drops rest on the power of run 11, [run 11: top power] for the top
-with each partition at [run 11: partition power]. The SRAMs' power is not
+The top's drop fails its share, worst at the tag SRAMs of banks 1 and 0:
+the M5 and M6 straps every 10.8 um leave the SRAMs' M4 rails too few vias
+(run 09, with straps every 5.4 um, dropped 0.91%). Denser M5 straps over the
+SRAMs alone are planned and not run. These drops rest on the power of run
+11, 119.5 mW for the top with each partition at 4.34 mW. The SRAMs' power is not
 computed from their views but set in the limits file, 6 mW for each
 ``fakeram_256x128`` and 3 mW for each ``fakeram7_128x64``. That is 60 mW for
-the 12 SRAMs, about half of the top's 120.9 mW in run 09, so the power and
+the 12 SRAMs, about half of the top's 119.5 mW in run 11, so the power and
 the drop are estimates.
 
 5 Scan
@@ -654,8 +658,9 @@ buffer tree, because shift checks hold from a ``scan_en`` that may change at
 the clock edge. The partition's flow also repairs that hold, and the top's
 does not.
 
-On the run-11 layouts sign-off gives [run 11: shift-mode setup at SS and
-hold at FF, both levels]. In run 09 the shift mode met setup and hold at SS
+On the run-11 layouts sign-off met the shift mode at every corner at both
+levels (the top's worst shift setup +400 ps at SS, hold +5.0 ps at FF), and
+the scan shift check shifted through all eight chains at each level. In run 09 the shift mode met setup and hold at SS
 and FF in sign-off and in flat timing, and a simulation of the netlists
 shifted through all eight chains at each level (scan shift check). No scan
 shift result of the run-11 netlists is quoted in this sheet. The scan shift
@@ -741,7 +746,7 @@ The partition's own budgets (``constraints/rma_port.common.sdc``) face only
 the top and ask nothing of the NIC. Its network budgets, which also set
 where the hold delay of the network inputs is placed, are given in section
 2.4. Sign-off's sdc check passed both levels' budgets in run 09, and on the
-run-11 layouts it gives [run 11: sdc check of both levels].
+run-11 layouts it passed both again.
 
 6.4 Timing exceptions
 ---------------------
@@ -749,7 +754,7 @@ run-11 layouts it gives [run 11: sdc check of both levels].
 The constraints have no multicycle path. Every exception is listed below
 with its reason. Sign-off counted 10 exceptions over 214 end points at the
 top and 9 over 166 in the partition in run 09, and
-[run 11: exceptions and end points of both levels] in run 11.
+10 over 214 at the top and 9 over 158 in the partition in run 11.
 
 ==================  =========================================  =====  =====  ==============================================
 Exception           Constraint                                 Mode   Level  Reason
@@ -843,24 +848,22 @@ outlines, is recorded in ``runs/09_whole_signoff.rst``.
 ============================  ============================================================
 Run                           Result
 ============================  ============================================================
-Layouts, run 11               Both levels built by the flow from a clean clone of
-                              ``95c252e``. The partition places at 57.8% and the top at
-                              50.8% outside the partitions. The flow's final reports
-                              give setup +26.92 ps at SS and hold +4.36 ps at FF in
-                              the partition, and setup +4.05 ps at SS and hold
-                              +11.76 ps at FF at the top, with no DRC, wiring or
-                              antenna fault at either level. After its ten
-                              electrical rounds the top keeps one slew fault
-                              (343.5 ps against 320 ps at ``load_slew22431/A``), and
-                              the partition none.
-Clock report, run 11          passed at SS and FF in both modes, on the top layout
-                              before the electrical ECO (sections 2.3 and 7)
-Partition sign-off, run 11    [run 11: partition verdict and checks], slack
-                              [run 11: partition setup at SS and hold at FF]
-Top sign-off, run 11          [run 11: top verdict and checks], slack
-                              [run 11: top setup at SS and hold at FF], electrical
-                              [run 11: top slew and load faults by corner]
-IR split, run 11              [run 11: IR split verdict and worst rail] (section 4.2)
+Layouts, run 11               Both levels built by the flow from a clean clone, the
+                              partition at ``95c252e`` and the top at ``03e2ca5``. The
+                              partition places at 57.8% and the top at 50.8% outside
+                              the partitions. The flow's final reports give setup
+                              +26.92 ps at SS and hold +4.36 ps at FF in the
+                              partition, and setup +2.38 ps at SS and hold +10.85 ps
+                              at FF at the top, with no DRC, wiring, antenna or
+                              electrical fault at either level.
+Clock report, run 11          passed at SS and FF in both modes (sections 2.3 and 7)
+Partition sign-off, run 11    SIGNOFF PASS, 26 checks, setup +40.3 ps at SS and
+                              hold +4.4 ps at FF
+Top sign-off, run 11          not signed off: 26 checks pass, ir fails (3.67% VDD),
+                              electrical is open on the port-buffer rule alone
+                              (every slew and load item passes); setup +1.3 ps at
+                              SS, hold +5.0 ps at FF
+IR split, run 11              fails, VDD 3.79% against 3% (section 4.2)
 ============================  ============================================================
 
 The open items of both levels are kept in ``signoff/pending``.
@@ -989,7 +992,7 @@ The limits below apply to every figure of this sheet.
   at the SRAM inputs, is the typical view with a 10% derate, and so an
   estimate.
 * The SRAMs' power (6 and 3 mW each) is an estimate, and the top's power
-  ([run 11: top power]) and its IR drop rest on it (section 4.2). The IR
+  (119.5 mW) and its IR drop rest on it (section 4.2). The IR
   figures are static drop.
 * The kit ships no layout of the SRAMs, so their cells are empty in the
   top's GDS, and DRC and LVS do not see inside them. The kit ships no model
@@ -998,15 +1001,11 @@ The limits below apply to every figure of this sheet.
   figures.
 * In run 09 sign-off reported its antenna check not applicable at either
   level (with frozen, rebuilt, faults and record), so no antenna figure came
-  from sign-off. In run 11 it reports [run 11: antenna check of both
-  levels]. The flow's own antenna check reports no fault on either run-11
+  from sign-off. In run 11 it again reports it not applicable, as the kit
+  has no antenna rules. The flow's own antenna check reports no fault on either run-11
   layout.
-* Every figure marked [run 11: ...] awaits the sign-off of the run-11
-  layouts. No flat timing, scan shift check or hand-off check of the run-11
-  layouts is quoted in this sheet.
-* The clock and crossing figures of run 11 were taken on the top layout
-  before the ECO stage's electrical rounds, which then resized drivers and
-  added buffers in the final top.
+* No hand-off check of the run-11 layouts is quoted in this sheet; its
+  figures are those of run 09 (section 8.2).
 * No test patterns were generated, and no fault coverage is claimed. The
   scan shift check is a zero-delay simulation.
 * No run includes the NIC's own clock tree, grid or partners. The budgets,

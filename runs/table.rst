@@ -26,6 +26,8 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 10   meaux_rma     trial E    routing stopped  --      --         --      61        59,929 --
 10   meaux_rma     trial G2   routing          -284    -110,616   +9.1    2         0      --
 10   meaux_rma     trial H3   routing          +4.3    0          +12.1   2         0      --
+11   rma_port      95c252e    sign-off         +40.3   0          +4.4    0         0      6,221
+11   meaux_rma     03e2ca5    sign-off         +1.3    0          +5.0    0         0      12,094
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -46,4 +48,8 @@ from working copies between commits ``59d5930`` and ``d2ec1fd`` and recorded
 in ``runs/10_outline.rst``; their figures are the flow's own reports, and
 their DRC column counts the router's violations (trial E was stopped after
 five rounds).
+
+Runs 11 are sign-off's, from ``make signoff`` in a clean clone (recorded in
+``runs/11_signoff.rst``): the partition passed, and the top failed its IR
+check with its port-buffer item open.
 
