@@ -73,6 +73,8 @@ Port buffers               pass      2,072 network ports, each behind a partitio
 Bank unit bench            pass      with the review cases R18 to R20, and their fault copies
 =========================  ========  ==========================================================
 
-The IR split reads the top's sign-off report, so in the run that went beside
-the top's sign-off it failed for want of that report, and it was run again
-once the report stood.
+The own checks first ran beside the top's sign-off; the IR split, which
+reads the top's sign-off report, failed there for want of it and was run
+again once the report stood. ``make signoff`` then ran every step in order
+and ended with ``10 passed, 2 failed: signoff-meaux_rma layout-checks``,
+the layout checks failing on the IR split alone.
