@@ -935,42 +935,40 @@ cannot hide a row. The two classes are listed below, with the figures of the
 run-09 layouts.
 
 ============  ==================  =====  ==========================  ===============================================
-Class         Pins                Mode   Run-09 layouts              Reason
+Class         Pins                Mode   Run-11 layouts              Reason
 ============  ==================  =====  ==========================  ===============================================
 Reset inputs  ``rst_core_n``,     both   views optimistic in setup   The partition bounds these inputs with
-              ``rst_port_n``,            by up to 187.9 ps at SS     ``set_max_delay -ignore_clock_latency``. A
-              ``rst_ring_n``             and 121.5 ps at FF          Liberty check is taken against the partition's
-                                         (``rst_ring_n`` up to       clock pin with the clock's delay inside the
-                                         75.7 ps), no hold path,     partition folded in, so the model cannot leave
-                                         48 rows                     that delay out.
+              ``rst_port_n``,            by up to 186.6 ps at SS     ``set_max_delay -ignore_clock_latency``. A
+              ``rst_ring_n``             (``rst_ring_n`` up to       Liberty check is taken against the partition's
+                                         71.6 ps), no hold path,     clock pin with the clock's delay inside the
+                                         48 rows                     partition folded in, so the model cannot leave
+                                                                     that delay out.
 Scan enable   ``scan_en``         shift  timed only in flat, with    The partition's models are written from its
-                                         at least 3,470.4 ps of      functional constraints, which hold ``scan_en``
-                                         setup slack (SS) and        low by case analysis, so they carry no check on
-                                         69.0 ps of hold slack       ``scan_en``.
-                                         (FF), 8 rows
+                                         at least 4,461.1 ps of      functional constraints, which hold ``scan_en``
+                                         setup slack and 94.2 ps     low by case analysis, so they carry no check on
+                                         of hold slack, 8 rows       ``scan_en``.
 ============  ==================  =====  ==========================  ===============================================
 
 The check does not bound either effect. For the reset inputs, and for
 ``scan_en`` in shift, the partition's views are no basis for timing and flat
-timing is. In this comparison flat timing met the reset inputs with at least
-122.7 ps of setup slack (SS). The top's own timing models are written from
+timing is. In this comparison flat timing met the reset inputs. The top's own timing models are written from
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
 
-``make handoff-check`` passed on the run-09 layouts, with 0 of 444 judged
-rows failing, 56 rows not judged and every pin of both LEFs matching its GDS
-(1,030 pins of the partition, 3,425 of the top). It has not been run on the
-run-11 layouts, so every figure of this section is still that of run 09.
+``make handoff`` and ``make handoff-check`` passed on the run-11 layouts,
+with 0 of 444 judged rows failing, 56 rows not judged and every pin of both
+LEFs matching its GDS (1,030 pins of the partition, 3,425 of the top). The
+crossing report of the hand-off gives all 16 rows within the 50 ps limit.
 The least and largest differences of the judged rows, views less flat, are
 listed below in ps.
 
 ======  ======  ==============  ==============  ===========
 Mode    Corner  Setup           Hold            Judged rows
 ======  ======  ==============  ==============  ===========
-func    SS      -4.05 to 0.73   -0.20 to 1.96   113
-func    FF      -1.04 to 1.20   -0.71 to 0.53   113
-shift   SS      -4.05 to 0.73   -0.19 to 1.96   109
-shift   FF      -1.03 to 1.20   -0.71 to 0.54   109
+func    SS      -2.60 to 2.41   -1.98 to 1.17   113
+func    FF      -1.14 to 2.76   -2.66 to 0.60   113
+shift   SS      -2.60 to 2.41   -1.98 to 1.17   109
+shift   FF      -1.14 to 2.76   -2.66 to 0.60   109
 ======  ======  ==============  ==============  ===========
 
 The largest optimism in setup is on the ``xrsp_valid`` inputs (1.20 ps at
@@ -1004,8 +1002,6 @@ The limits below apply to every figure of this sheet.
   from sign-off. In run 11 it again reports it not applicable, as the kit
   has no antenna rules. The flow's own antenna check reports no fault on either run-11
   layout.
-* No hand-off check of the run-11 layouts is quoted in this sheet; its
-  figures are those of run 09 (section 8.2).
 * No test patterns were generated, and no fault coverage is claimed. The
   scan shift check is a zero-delay simulation.
 * No run includes the NIC's own clock tree, grid or partners. The budgets,
