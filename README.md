@@ -86,9 +86,11 @@ in `signoff/pending`.
   markers in run 08 and has not been tried on this outline.
 - **Outline trials.** The trials that led to the top's floorplan, and the
   ones that failed, are in run 10.
-- **Release 1.0.** `make handoff` builds the hand-off views and
-  `doc/integration.rst` holds the integration notes, but `signoff run
-  --release` has not been run at either level, so no release is recorded.
+- **Release 1.0.** `make handoff` builds the hand-off views, and it and
+  `make handoff-check` passed on run 11's layouts (every judged timing row
+  and every pin; crossing report 16 of 16 within 50 ps). `doc/integration.rst`
+  holds the integration notes. `signoff run --release` has not been run at
+  either level, so no release is recorded.
 - **Sizes.** The partition is 25,297 cells at the smallest accepted source
   table depth, 10% over the specification's estimate of 23,000, and the top's
   own logic is 44,461 cells against an estimate of 19,000 (run 11). The plan
