@@ -176,6 +176,16 @@ proc repair_hold {} {
   set_dont_use $cells
 }
 
+# Case analysis lifted from the ports that get pin buffers by name, so that
+# their nets are timed and repaired like any other
+proc lift_case_ports {} {
+  global case_port_buffers
+
+  foreach {port cell} $case_port_buffers {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 # Scan enable nets
 # The functional constraints hold scan_en and the other case ports by case
 # analysis, so their nets are repaired nowhere else. Here the cases are
@@ -187,11 +197,9 @@ proc repair_hold {} {
 # mean clk_core arrival, as in the shift mode, for a hold repair. The
 # constraints are read again behind it.
 proc repair_scan_enable_nets {} {
-  global sdc_file scan_enable case_port_buffers scan_enable_hold
+  global sdc_file scan_enable scan_enable_hold
 
-  foreach {port cell} $case_port_buffers {
-    unset_case_analysis [get_ports $port]
-  }
+  lift_case_ports
   repair_design
   if {$scan_enable_hold} {
     set port [get_ports $scan_enable]

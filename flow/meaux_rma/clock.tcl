@@ -208,7 +208,5 @@ report_clock_latency -include_internal_latency -scenes $corner
 # scan_en tree that placement built for their test enables. The repair with
 # the case analysis lifted sees the loads of those nets; their wires are
 # mended in the ECO.
-foreach {port cell} $case_port_buffers {
-  unset_case_analysis [get_ports $port]
-}
+lift_case_ports
 repair_design

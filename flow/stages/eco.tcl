@@ -33,9 +33,7 @@ if {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR
 # faults at SS where the flow counted one. Lifted, eight rounds left none
 # that sign-off counts.
 if {"electrical" in $eco_repairs} {
-  foreach {port cell} $case_port_buffers {
-    unset_case_analysis [get_ports $port]
-  }
+  lift_case_ports
   extract_for_timing $report_dir/eco_lifted.spef
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {

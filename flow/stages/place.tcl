@@ -46,9 +46,7 @@ foreach {port cell} $case_port_buffers {
 # The repair leaves the loads of a net under case analysis alone, so the
 # case analysis on the ports with pin buffers is lifted while it runs, and
 # their nets get buffer trees. The constraints are read again behind it.
-foreach {port cell} $case_port_buffers {
-  unset_case_analysis [get_ports $port]
-}
+lift_case_ports
 estimate_parasitics -placement
 repair_design {*}$place_repair_options
 read_sdc $sdc_file
