@@ -212,6 +212,102 @@ proc mend_electrical_faults {buffer_cell} {
   puts "electrical: [dict size $faults] nets, $resized drivers resized, $buffered buffers"
 }
 
+# Clock pins of cells over a slew target at the timing corner, macros aside
+proc clock_pin_slew_faults {limit} {
+  set faults {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      lappend faults [find_iterm [get_property $pin full_name]]
+    }
+  }
+  return $faults
+}
+
+# Nets of those clock pins whose drivers are not yet sized up
+proc clock_slew_nets {limit} {
+  global electrical_sized
+  set nets {}
+  foreach iterm [clock_pin_slew_faults $limit] {
+    set name [[$iterm getNet] getName]
+    if {![info exists electrical_sized(clock:$name)]} {
+      dict set nets $name 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The next stronger clock cell of the same kind and threshold voltage
+proc stronger_clock_master {master} {
+  global clock_cells
+  set own [drive_of [$master getName]]
+  if {$own eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach name $clock_cells {
+    set other [drive_of $name]
+    if {[lindex $other 0] ne [lindex $own 0] || [lindex $other 3] ne [lindex $own 3]} {
+      continue
+    }
+    if {[lindex $other 1] > [lindex $own 1] && [lindex $other 1] < $best_drive} {
+      set best [[ord::get_db] findMaster $name]
+      set best_drive [lindex $other 1]
+    }
+  }
+  return $best
+}
+
+# Each clock net whose register pins break the slew target gets the next
+# stronger clock cell as its driver, once.
+proc mend_clock_pin_slews {limit} {
+  global electrical_sized
+  set resized 0
+  set nets [clock_slew_nets $limit]
+  foreach name $nets {
+    set driver [net_driver [[ord::get_db_block] findNet $name]]
+    set electrical_sized(clock:$name) 1
+    set master [expr {$driver eq "NULL" ? "" : [stronger_clock_master [$driver getMaster]]}]
+    if {$master eq "" || [$driver isDoNotTouch]} {
+      puts "clock pin slew: $name left as it is"
+      continue
+    }
+    replace_cell [sta::db_inst_to_sta $driver] [get_lib_cells [$master getName]]
+    incr resized
+  }
+  puts "clock pin slew: [llength $nets] nets over $limit ps, $resized drivers resized"
+}
+
+# Macros clocked early
+# The leaf clock buffer of each instance of the masters takes its clock
+# from the net one level further up the tree, which clocks the macro ahead
+# of the registers around it while the leaf buffer keeps the edge at its
+# pin sharp.
+proc lift_macro_clocks {masters clock scene} {
+  foreach master $masters {
+    foreach inst [instances_of $master] {
+      set pin [get_pins [$inst getName]/clk]
+      set before [clock_pin_arrival $pin $clock $scene]
+      set leaf [net_driver [[$inst findITerm clk] getNet]]
+      set parent [expr {$leaf eq "NULL" ? "NULL" : [net_driver [[$leaf findITerm A] getNet]]}]
+      if {$parent eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]
+          || ![string match BUF* [[$parent getMaster] getName]]} {
+        error "[$inst getName]: no two clock buffers ahead of its clock pin"
+      }
+      set upper [[$parent findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $upper
+      estimate_parasitics -placement
+      puts [format "early clock: %s from %.1f ps to about %.1f ps, its leaf buffer %s now on %s" [$inst getName] \
+              $before [clock_pin_arrival $pin $clock $scene] [$leaf getName] [$upper getName]]
+    }
+  }
+}
+
 # One repair round on the routed database
 # Cells move only where a repair put or resized them; the wires of the
 # nets that changed are routed again.
@@ -227,11 +323,27 @@ proc eco_round {report_dir corners round} {
     }
   }
   set electrical [electrical_faults]
-  puts [format "eco round %d: setup %s ps, hold %s ps, %d electrical faults" $round $setup_worst $hold_worst $electrical]
-  if {($setup_worst eq "none" || $setup_worst >= 0) && $hold_worst >= 0 && $electrical == 0} {
-    return 0
+  set clock_nets {}
+  if {[info exists ::clock_pin_slew]} {
+    set clock_nets [clock_slew_nets $::clock_pin_slew]
   }
-  if {$eco_repairs eq "electrical" && $electrical == 0} {
+  puts [format "eco round %d: setup %s ps, hold %s ps, %d electrical faults, %d clock nets over the pin slew target" \
+          $round $setup_worst $hold_worst $electrical [llength $clock_nets]]
+  # The rounds end once nothing that the level repairs is left.
+  set left 0
+  if {"setup" in $eco_repairs && $setup_worst ne "none" && $setup_worst < 0} {
+    set left 1
+  }
+  if {"hold" in $eco_repairs && $hold_worst < 0} {
+    set left 1
+  }
+  if {[llength [lsearch -all -inline -regexp $eco_repairs {^(design|electrical)$}]] > 0 && $electrical > 0} {
+    set left 1
+  }
+  if {"electrical" in $eco_repairs && [llength $clock_nets] > 0} {
+    set left 1
+  }
+  if {!$left} {
     return 0
   }
 
@@ -258,6 +370,9 @@ proc eco_round {report_dir corners round} {
   }
   if {"electrical" in $eco_repairs} {
     mend_electrical_faults $electrical_buffer
+    if {[llength $clock_nets] > 0} {
+      mend_clock_pin_slews $::clock_pin_slew
+    }
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -84,6 +84,57 @@ proc block_routing {box layer_names} {
   }
 }
 
+# Port band under each instance of a master: from the die's bottom edge to
+# a halo under the instance, in microns
+proc port_band_boxes {master_name halo} {
+  set boxes {}
+  foreach inst [instances_of $master_name] {
+    lassign [instance_box $inst] x_low y_low x_high
+    lappend boxes [list $x_low 0.0 $x_high [expr {$y_low - $halo}]]
+  }
+  return $boxes
+}
+
+# Hard placement blockages over boxes in microns; returns them, so that a
+# stage can take them away again
+proc block_placement {boxes} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach box $boxes {
+    lassign [lmap value $box {to_dbu $value}] x_low y_low x_high y_high
+    lappend blockages [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  }
+  return $blockages
+}
+
+# Exclusive fence over boxes in microns for the buffers of the ports that
+# match the patterns: each port's only other cell
+proc fence_port_buffers {name boxes patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {to_dbu $value}] x_low y_low x_high y_high
+    odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set cells [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]]
+      if {[llength $cells] != 1 || [[[lindex $cells 0] getMaster] getType] eq "BLOCK"} {
+        error "port [$bterm getName] has no buffer of its own"
+      }
+      $group addInst [lindex $cells 0]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Fence for the instances that match a pattern
 proc fence_instances {name pattern box} {
   set block [ord::get_db_block]

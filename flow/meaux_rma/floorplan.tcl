@@ -21,10 +21,18 @@ set partition_height [to_microns [$partition_master getHeight]]
 set partition_step [list \
   [common_step $site_width [to_microns [[$tech findLayer $pin_layer_across] getPitch]]] \
   [common_step $row_height [to_microns [[$tech findLayer $pin_layer_along] getPitch]]]]
-set partition_y [expr {ceil($core_margin / [lindex $partition_step 1]) * [lindex $partition_step 1]}]
+set y_step [lindex $partition_step 1]
 
-# Height for the partition row and the least crossbar strip above it
-set row_needs [expr {2 * ($partition_y + $partition_height + $crossbar_strip_least)}]
+# The partition row stands on the port band: rows under it for the network
+# ports' buffers, with the partitions' own halo over them. The band lifts
+# the row, and the die's lower half with it, by whole steps of the grid.
+set partition_base [expr {ceil($core_margin / $y_step) * $y_step}]
+set partition_y [expr {ceil(($core_margin + $port_band_height + $port_band_halo) / $y_step) * $y_step}]
+set band_lift [expr {$partition_y - $partition_base}]
+
+# Height for the partition row and the least crossbar strip above it,
+# without the band
+set row_needs [expr {2 * ($partition_base + $partition_height + $crossbar_strip_least)}]
 
 # Height for the utilization: the top's own scan netlist as it grows in
 # placement, its SRAMs and taps
@@ -42,10 +50,13 @@ set area_needs [notched_die_height [expr {($cell_area + $tap_area) / $utilizatio
 puts [format "outline: %d scan flops, %.1f um2 of cells and %.1f of SRAMs, %.1f placed, %.1f taps; height %.3f um for the area, %.3f for the partition row" \
         $scan_flops [expr {$netlist_area - $sram_area}] $sram_area $cell_area $tap_area $area_needs $row_needs]
 
-set notch_y    [expr {ceil(max($area_needs, $row_needs) / 2 / $row_height) * $row_height}]
-set die_height [expr {2 * $notch_y}]
-set die_width  [expr {2 * $die_height}]
+# A 2:1 outline with its top right quarter notched, and the band under it
+set half_height [expr {ceil(max($area_needs, $row_needs) / 2 / $row_height) * $row_height}]
+set die_width  [expr {4 * $half_height}]
+set notch_y    [expr {$half_height + $band_lift}]
+set die_height [expr {2 * $half_height + $band_lift}]
 set notch_x    [expr {$die_width / 2}]
+puts [format "outline: %.3f x %.3f um, port band lifts the partition row by %.3f um" $die_width $die_height $band_lift]
 
 set inner_x [expr {$notch_x - $core_margin}]
 set inner_y [expr {$notch_y - $core_margin}]
@@ -129,10 +140,15 @@ foreach bank [lsort -integer [dict keys $data_by_bank]] {
 # Keep-outs
 # ---------------------------------------------------------------------------
 
-# Channels between partitions, and beside the last one, hold no cell.
+# Channels between partitions, and beside the last one, hold no cell. A
+# partition's halo over the port band is the band's.
 set keep_out {}
-foreach inst [concat [instances_of $data_sram] [instances_of $tag_sram] $partitions] {
+foreach inst [concat [instances_of $data_sram] [instances_of $tag_sram]] {
   lappend keep_out [grow_box [instance_box $inst] $macro_halo]
+}
+foreach inst $partitions {
+  lassign [grow_box [instance_box $inst] $macro_halo] x_low y_low x_high y_high
+  lappend keep_out [list $x_low [expr {$partition_y - $port_band_halo}] $x_high $y_high]
 }
 set channel_top [expr {[lindex [instance_box [lindex $partitions 0]] 3] + $macro_halo}]
 set previous_right 0
@@ -213,6 +229,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $data_sram $tag_sram] -halo $macro_halo
+lassign $sram_m5_strap width spacing pitch offset
+add_pdn_stripe -grid srams -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

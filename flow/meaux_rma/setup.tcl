@@ -50,12 +50,17 @@ set pin_layer_along    M4
 set supply_pin_layer   M7
 
 # Power grid
-# The SRAMs' M4 rails take vias from the M5 straps that cross them, and the
-# partitions' M5 pins from the M6 straps. M5 and M6 straps every 10.8 um,
-# half the density of run 09, leave their tracks to the crossbar's wires
-# over the partitions; run 09 dropped 0.91% against the top's 2.0%.
+# The partitions' M5 pins take vias from the M6 straps. M5 and M6 straps
+# every 10.8 um, half the density of run 09, leave their tracks to the
+# crossbar's wires over the partitions. The SRAMs' M4 rails take vias from
+# M5 stripes of their own grid, wider and every 1.8 um over the SRAMs alone:
+# with the core's straps alone the tag SRAMs dropped 3.67% in run 11,
+# against the top's 2.0%. In a drop estimate on the floorplan (the SRAMs'
+# and partitions' power alone), stripes every 2.7 um gave 2.3% of that
+# estimate's 5.7%, wider ones 1.5%, and these 1.2%.
 set rail_width         0.018
 set m5_strap           {0.12 0.072 10.8 2.7}
+set sram_m5_strap      {0.216 0.072 1.8 0.9}
 set m6_strap           {0.288 0.096 10.8 2.7}
 set m7_strap           {0.544 0.128 10.8 5.4}
 set m6_m7_cut_pitch    {0.08 0.08}
@@ -99,11 +104,17 @@ set scan_keep {
   *u_clock_gen*  "clock generator: dividers, phases and their start"
 }
 
+# Port band
+# Every port that switches has a buffer beside its pin. The network pins
+# stand under the partition pins that they join, so their buffers take a
+# band of rows between the die's bottom edge and the partition row, at
+# least this high, under a halo of two rows at the partitions' bottom edges.
+set port_band_height      2.7
+set port_band_halo        0.54
+
 # Placement
-# The network pins stand under the partition pins that they join, and the
-# partition owns their timing, so the top puts no cell on those nets.
 set port_buffer           BUFx2_ASAP7_75t_R
-set partition_owned_ports {net*}
+set partition_owned_ports {}
 
 # At 0.62 the global route overflowed on 4,000 gcell edges around partition
 # 0's top edge and in the first bank channel, where the partition leaves
@@ -159,8 +170,23 @@ set routed_repair_rounds 8
 # round the crowded band (329 at SS in a trial, 207 of them on scan_en).
 # The flow's rounds behind them size up each such net's driver, then buffer
 # it; in a trial six rounds took 155 of the flow's count to one.
-set eco_rounds          10
+# With the port band, ten rounds left five faults on long data nets around
+# the tag SRAMs, whose new wires went round (run 12's first layout).
+set eco_rounds          16
 set eco_repairs         {electrical}
+
+# Clock pins of cells are held to a slew target at the slow corner, 60 ps:
+# sign-off's limit is 60 ps at the typical corner, where one leaf net of
+# run 12's first layout came to 61.4 ps (69.7 at SS, the next 53.7). Their
+# drivers take the next stronger clock cell.
+set clock_pin_slew      60
+
+# The data SRAMs' read paths into the banks' registers missed setup by
+# 9.5 ps at sign-off on run 12's first layout, with the SRAMs clocked about
+# 40 ps after the registers that they feed and 80 ps or more in hand at
+# their own inputs. Their leaf clock buffers move one level up the tree on
+# the routed layout, ahead of the repair rounds.
+set early_clock_macros  [list $data_sram]
 set electrical_buffer   BUFx6f_ASAP7_75t_R
 
 # Routing

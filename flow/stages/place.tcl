@@ -16,7 +16,16 @@ set_dont_use $dont_use
 set_routing 0
 
 # First placement
+# A port band under the partition row is kept for the network ports'
+# buffers: logic stays out of it while the placer spreads the cells.
+set band_blockages {}
+if {[info exists port_band_halo]} {
+  set band_blockages [block_placement [port_band_boxes $partition $port_band_halo]]
+}
 global_placement -timing_driven -density $place_density
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains by location
 stitch_scan_chains $scan_chains $scan_exit $scan_clock_order $lockup_flavor $scan_bin $report_dir/scan_chains.rpt
@@ -31,6 +40,12 @@ foreach pattern $partition_owned_ports {
   set_dont_touch [get_nets -of_objects [get_ports $pattern]]
 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The network ports' buffers take the port band, and no other cell does.
+if {[info exists port_band_halo]} {
+  set fenced [fence_port_buffers port_band [port_band_boxes $partition $port_band_halo] $network_ports]
+  puts "port band: $fenced buffers"
+}
 
 # Ports held by case analysis in the functional constraints, such as
 # scan_en, are passed over by buffer_ports, so their pin buffers are
