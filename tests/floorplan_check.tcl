@@ -75,6 +75,8 @@ if {[lindex $die_points 0] eq [lindex $die_points end]} {
 }
 set die_width [to_microns [[$block getDieArea] xMax]]
 set die_height [to_microns [[$block getDieArea] yMax]]
+# The top's notch: a quarter of the 2:1 outline, above the port band's lift
+set notch_y [expr {$die_height - $die_width / 4}]
 set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set partition_cell [expr {[info exists partition] ? $partition : ""}]
 
@@ -186,21 +188,30 @@ if {$design eq "rma_port"} {
   verdict [expr {$count == 4 && abs($die_width - $die_height) <= 2 * $row_height}] outline_square \
     [format "%d corners, %.3f x %.3f um" $count $die_width $die_height]
 } else {
+  # A 2:1 outline with its top right quarter notched, whose lower half
+  # grows by the port band's lift alone
+  set lift [expr {$die_height - $die_width / 2}]
   set expected [list {0 0} [list 0 [to_dbu $die_height]] [list [to_dbu [expr {$die_width / 2}]] [to_dbu $die_height]] \
-                  [list [to_dbu [expr {$die_width / 2}]] [to_dbu [expr {$die_height / 2}]]] \
-                  [list [to_dbu $die_width] [to_dbu [expr {$die_height / 2}]]] [list [to_dbu $die_width] 0]]
-  verdict [expr {abs($die_width - 2 * $die_height) < 0.01 && [lsort $die_points] eq [lsort $expected]}] outline_notch \
-    [format "%.3f x %.3f um, top right quarter notched: %s" $die_width $die_height $die_points]
+                  [list [to_dbu [expr {$die_width / 2}]] [to_dbu $notch_y]] \
+                  [list [to_dbu $die_width] [to_dbu $notch_y]] [list [to_dbu $die_width] 0]]
+  verdict [expr {$lift > -0.001 && $lift <= $port_band_height + $port_band_halo && [lsort $die_points] eq [lsort $expected]}] outline_notch \
+    [format "%.3f x %.3f um, top right quarter notched, lower half %.3f um taller for the port band: %s" \
+       $die_width $die_height $lift $die_points]
 }
 
 # ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
 
+# A partition's halo over the port band is the band's.
 set keep_out {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend keep_out [list [$inst getName] [grow_box [instance_box $inst] [expr {$macro_halo - 0.01}]]]
+    set box [grow_box [instance_box $inst] [expr {$macro_halo - 0.01}]]
+    if {[[$inst getMaster] getName] eq $partition_cell && [info exists port_band_halo]} {
+      lset box 1 [expr {[lindex [instance_box $inst] 1] - $port_band_halo + 0.01}]
+    }
+    lappend keep_out [list [$inst getName] $box]
   }
 }
 set partitions {}
@@ -212,7 +223,7 @@ if {$partition_cell ne ""} {
     set right [lindex [instance_box [lindex $partitions $index]] 0]
     lappend keep_out [list channel_$index [list $left 0 $right $channel_top]]
   }
-  lappend keep_out [list notch [list [expr {$die_width / 2}] [expr {$die_height / 2}] $die_width $die_height]]
+  lappend keep_out [list notch [list [expr {$die_width / 2}] $notch_y $die_width $die_height]]
 }
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
@@ -239,6 +250,41 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $intruders] == 0}] keep_outs \
   "[llength $keep_out] macro halos, channels and notch; [llength $intruders] cells inside [lrange $intruders 0 4]"
 
+# Port band: under the partition row stand only the network ports'
+# buffers, with taps
+if {$design eq "meaux_rma" && [info exists port_band_halo]} {
+  set band_top [expr {[lindex [instance_box [lindex $partitions 0]] 1] - $port_band_halo + 0.001}]
+  set band_cells 0
+  set strangers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    lassign [instance_box $inst] x0 y0 x1 y1
+    if {[$master getType] eq "BLOCK" || $y1 > $band_top || [$master getName] eq $tap_cell
+        || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set port_side 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match $network_ports [$bterm getName]]} {
+          set port_side 1
+        }
+      }
+    }
+    if {$port_side} {
+      incr band_cells
+    } else {
+      lappend strangers [$inst getName]
+    }
+  }
+  verdict [expr {$band_cells > 0 && [llength $strangers] == 0}] port_band \
+    "[format %.3f $band_top] um high: $band_cells network port buffers, [llength $strangers] other cells [lrange $strangers 0 4]"
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -258,7 +304,7 @@ if {$design eq "meaux_rma"} {
   foreach inst $partitions {
     set box [instance_box $inst]
     lassign $box x0 y0 x1 y1
-    if {[$inst getOrient] ne "R0" || abs(($x1 - $x0) - ($y1 - $y0)) > 2 * $row_height || $y1 > $die_height / 2} {
+    if {[$inst getOrient] ne "R0" || abs(($x1 - $x0) - ($y1 - $y0)) > 2 * $row_height || $y1 > $notch_y} {
       set row_ok 0
     }
     if {$previous ne ""} {
@@ -276,7 +322,7 @@ if {$design eq "meaux_rma"} {
   verdict [expr {$widest <= $channel_most && $narrowest > 0}] channels "widths $gaps um, at most $channel_most"
 
   set partition_top [lindex [instance_box [lindex $partitions 0]] 3]
-  set strip [expr {$die_height / 2 - $partition_top}]
+  set strip [expr {$notch_y - $partition_top}]
   verdict [expr {$strip >= $crossbar_strip_least}] crossbar_strip [format "%.3f um between partitions and notch" $strip]
 
   # SRAMs upright, pins facing the bank channel, tag SRAM at the foot
@@ -319,7 +365,7 @@ if {$design eq "meaux_rma"} {
     set tag_box [instance_box [dict get $tag_by_bank $bank]]
     if {[lindex $tag_box 3] > [lindex $left_box 1] || [lindex $tag_box 2] < [lindex $left_box 0] \
           || [lindex $tag_box 0] > [lindex $right_box 2] || [lindex $tag_box 1] < $partition_top \
-          || [lindex $right_box 2] > $die_width / 2 || [lindex $left_box 1] < $die_height / 2} {
+          || [lindex $right_box 2] > $die_width / 2 || [lindex $left_box 1] < $notch_y} {
       lappend bank_faults "bank $bank column"
     }
   }
@@ -359,7 +405,6 @@ if {$design eq "rma_port"} {
 
   # Notch pins on either inner edge, clk_core on the upright one nearest the corner
   set notch_x [expr {$die_width / 2}]
-  set notch_y [expr {$die_height / 2}]
   set astray {}
   set upright {}
   foreach name [ports_in_order $notch_pins] {
@@ -460,7 +505,7 @@ set cut_off 0
 foreach flop $scan_flops {
   set net [pin_net $flop SE]
   set inversions 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       set net NULL

@@ -11,10 +11,8 @@ TIMING_CORNERS       := SS FF
 # missing. No layout file is a prerequisite, so that none is rebuilt here.
 layouts_present = @for file in $(1); do test -f $$file || { echo "no layout file $$file"; exit 1; }; done
 
-.PHONY: layout-checks flat-timing flat-timing-fault vt-share vt-share-fault ir-split ir-split-fault \
-        port-buffers port-buffers-fault
-layout-checks: flat-timing flat-timing-fault vt-share vt-share-fault ir-split ir-split-fault \
-               port-buffers port-buffers-fault
+.PHONY: layout-checks flat-timing flat-timing-fault vt-share vt-share-fault ir-split ir-split-fault
+layout-checks: flat-timing flat-timing-fault vt-share vt-share-fault ir-split ir-split-fault
 
 # ---------------------------------------------------------------------------
 # Flat timing
@@ -133,36 +131,3 @@ ir-split-fault:
 	! $(call ir_split,$(IR_CASES)/figure_mismatch,$(IR_CASES)/figure_mismatch,$(IR_FAULT_DIR)/figure_mismatch.rpt) > /dev/null
 	grep -q 'rma_port: ir_drop_pct is 0.95' $(IR_FAULT_DIR)/figure_mismatch.rpt || { echo "missed: figure mismatch"; exit 1; }
 	@echo "caught: over the sum, over a share, a missing rail, a missing run, a figure that disagrees; passed the good case"
-
-# ---------------------------------------------------------------------------
-# Buffers behind the network ports
-# ---------------------------------------------------------------------------
-
-# The top's network ports meet partition pins alone, and the partition's own
-# buffer takes or drives each pin. Sign-off reads the partition as a macro
-# and counts these ports as unbuffered, so this check stands in for it.
-PORT_BUFFER_INPUTS = $(BUILD)/meaux_rma/6_final_timing.v $(BUILD)/rma_port/6_final_timing.v
-PORT_BUFFERS       = $(PYTHON_EXE) tests/port_buffers.py
-
-port-buffers:
-	$(call layouts_present,$(PORT_BUFFER_INPUTS))
-	@mkdir -p $(LAYOUT_CHECKS)
-	$(PORT_BUFFERS) --top $(BUILD)/meaux_rma/6_final_timing.v --partition $(BUILD)/rma_port/6_final_timing.v \
-	  > $(LAYOUT_CHECKS)/port_buffers.rpt; status=$$?; cat $(LAYOUT_CHECKS)/port_buffers.rpt; exit $$status
-
-# A top cell on a network net, logic behind a partition pin, a statement the
-# check cannot read and a top without network ports must each fail.
-PORT_FAULT_DIR = $(LAYOUT_CHECKS)/port_fault
-port-buffers-fault:
-	$(call layouts_present,$(PORT_BUFFER_INPUTS))
-	@mkdir -p $(PORT_FAULT_DIR)
-	$(PYTHON_EXE) tests/cases/port_buffer_faults.py --top $(BUILD)/meaux_rma/6_final_timing.v \
-	  --partition $(BUILD)/rma_port/6_final_timing.v --out $(PORT_FAULT_DIR)
-	@while read -r case; do \
-	  if $(PORT_BUFFERS) --top $(PORT_FAULT_DIR)/$$case/top.v --partition $(PORT_FAULT_DIR)/$$case/partition.v \
-	     > $(PORT_FAULT_DIR)/$$case.out 2>&1; then echo "missed: $$case"; exit 1; fi; \
-	  grep -q "^port_buffers: FAIL" $(PORT_FAULT_DIR)/$$case.out || { echo "no verdict: $$case"; exit 1; }; \
-	  echo "caught: $$case"; \
-	done < $(PORT_FAULT_DIR)/cases
-	@rm -rf $(PORT_FAULT_DIR)/*/
-

@@ -72,6 +72,14 @@ if {$design eq "rma_port"} {
   lappend expected keep_outs
   move_pin {evt_data[3]} 0.05 60.0
   lappend expected "pins:notch"
+  # A logic cell in the port band, under partition 0
+  foreach inst [$block getInsts] {
+    if {[string match NAND2x* [[$inst getMaster] getName]]} {
+      $inst setLocation [to_dbu [expr {[lindex [instance_box [lindex $partitions 0]] 0] + 5.0}]] [to_dbu 1.08]
+      break
+    }
+  }
+  lappend expected port_band
 }
 
 write_def $case_dir/faults.def
