@@ -282,32 +282,6 @@ proc mend_clock_pin_slews {limit} {
   puts "clock pin slew: [llength $nets] nets over $limit ps, $resized drivers resized"
 }
 
-# Macros clocked early
-# The leaf clock buffer of each instance of the masters takes its clock
-# from the net one level further up the tree, which clocks the macro ahead
-# of the registers around it while the leaf buffer keeps the edge at its
-# pin sharp.
-proc lift_macro_clocks {masters clock scene} {
-  foreach master $masters {
-    foreach inst [instances_of $master] {
-      set pin [get_pins [$inst getName]/clk]
-      set before [clock_pin_arrival $pin $clock $scene]
-      set leaf [net_driver [[$inst findITerm clk] getNet]]
-      set parent [expr {$leaf eq "NULL" ? "NULL" : [net_driver [[$leaf findITerm A] getNet]]}]
-      if {$parent eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]
-          || ![string match BUF* [[$parent getMaster] getName]]} {
-        error "[$inst getName]: no two clock buffers ahead of its clock pin"
-      }
-      set upper [[$parent findITerm A] getNet]
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $upper
-      estimate_parasitics -placement
-      puts [format "early clock: %s from %.1f ps to about %.1f ps, its leaf buffer %s now on %s" [$inst getName] \
-              $before [clock_pin_arrival $pin $clock $scene] [$leaf getName] [$upper getName]]
-    }
-  }
-}
-
 # One repair round on the routed database
 # Cells move only where a repair put or resized them; the wires of the
 # nets that changed are routed again.

@@ -172,8 +172,11 @@ set routed_repair_rounds 8
 # it; in a trial six rounds took 155 of the flow's count to one.
 # With the port band, ten rounds left five faults on long data nets around
 # the tag SRAMs, whose new wires went round (run 12's first layout).
+# Setup is repaired in the same rounds while it misses: the buffers that
+# the electrical rounds add took a trial of run 12 from +1.8 to -2.4 ps,
+# on a gate left to drive a long wire.
 set eco_rounds          16
-set eco_repairs         {electrical}
+set eco_repairs         {electrical setup}
 
 # Clock pins of cells are held to a slew target at the slow corner, 60 ps:
 # sign-off's limit is 60 ps at the typical corner, where one leaf net of
@@ -181,12 +184,16 @@ set eco_repairs         {electrical}
 # drivers take the next stronger clock cell.
 set clock_pin_slew      60
 
-# The data SRAMs' read paths into the banks' registers missed setup by
-# 9.5 ps at sign-off on run 12's first layout, with the SRAMs clocked about
-# 40 ps after the registers that they feed and 80 ps or more in hand at
-# their own inputs. Their leaf clock buffers move one level up the tree on
-# the routed layout, ahead of the repair rounds.
-set early_clock_macros  [list $data_sram]
+# The ECO's repairs may take SLVT cells. The data SRAMs' read paths into
+# the banks' registers missed setup by 9.5 ps at sign-off on run 12's first
+# layout. On its routed database the router's rounds reached -13.5 ps in
+# the flow's timing with SLVT barred and +2.5 ps with it allowed. SLVT
+# cells were 2.5% of the top's logic in run 11, against the share's limit
+# of 25%. Two other trials did not help: sizes alone, with or without SLVT,
+# changed no cell, and moving the SRAMs' leaf clock buffers one level up
+# the tree took setup from -36 to -48 ps, since their wires loaded the net
+# above.
+set eco_dont_use        [lsearch -all -inline -not -exact $dont_use *_SL]
 set electrical_buffer   BUFx6f_ASAP7_75t_R
 
 # Routing

@@ -12,24 +12,12 @@ file mkdir $report_dir
 
 open_stage 5_route $timing_corners
 set_thread_count $threads
-set_dont_use $dont_use
+set_dont_use [expr {[info exists eco_dont_use] ? $eco_dont_use : $dont_use}]
 set_routing
 
 # Extracted timing before the round
 extract_for_timing $report_dir/route.spef
 report_corner_slacks $report_dir/slacks_before.rpt $timing_corners
-
-# Macros clocked early
-# Their leaf clock buffers move one level up the tree, and the nets that
-# changed are routed again before the repairs.
-if {[info exists early_clock_macros] && [llength $early_clock_macros] > 0} {
-  global_route -start_incremental
-  lift_macro_clocks $early_clock_macros clk_core [lindex $timing_corners 0]
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/drc_early_clocks.rpt -verbose 1
-  extract_for_timing $report_dir/early_clocks.spef
-  report_corner_slacks $report_dir/slacks_early_clocks.rpt $timing_corners
-}
 
 # Repair rounds
 # A level may hand its first rounds to the router's own repair, given as a
