@@ -24,7 +24,8 @@ report_corner_slacks $report_dir/slacks_before.rpt $timing_corners
 # hook by make, which routes and extracts after each round and undoes a
 # round that loses. The rounds of the flow follow; each reroutes only the
 # nets that it changed.
-if {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+set routed_hook [expr {$routed_repair && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""}]
+if {$routed_hook} {
   source $::env(ROUTED_REPAIR)
   extract_for_timing $report_dir/eco.spef
 }
@@ -45,6 +46,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {"electrical" in $eco_repairs} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+}
+
+# Setup that the flow's rounds leave short gets the router's rounds once
+# more, which keep only what gains.
+lassign [corner_slacks max [lindex $timing_corners 0]] setup_worst
+if {$routed_hook && $setup_worst ne "none" && $setup_worst < 0} {
+  puts "setup $setup_worst ps after the flow's rounds: the router's rounds again"
+  source $::env(ROUTED_REPAIR)
+  extract_for_timing $report_dir/eco_last.spef
+  puts "electrical faults after the router's last rounds: [electrical_faults]"
 }
 
 report_corner_slacks $report_dir/slacks_after.rpt $timing_corners
