@@ -166,11 +166,6 @@ set setup_margin        0
 set routed_repair       1
 set routed_repair_rounds 8
 
-# The router's rounds on the routed layout aim 10 ps past zero, since the
-# flow's electrical rounds behind them cost 4 ps of setup in a trial of
-# run 12 (+1.8 to -2.4 ps).
-set routed_setup_margin 10
-
 # The router's rounds leave slew and load faults on nets whose routes went
 # round the crowded band (329 at SS in a trial, 207 of them on scan_en).
 # The flow's rounds behind them size up each such net's driver, then buffer
