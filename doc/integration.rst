@@ -22,6 +22,15 @@ top at ``03e2ca5``, whose partition layout is the same. They are marked
 run 11. Every layout figure changes with any new outline, and the rules that
 produce them hold for any outline.
 
+Run 12 raised the partition row by 2.16 um onto a port band of rows that
+holds a buffer for each network port, grew the top's lower half by the same
+height, and gave the SRAMs M5 stripes of their own. The outline, placement,
+keep-out, port-buffer and grid figures below are run 12's and say so. The
+pin positions, clock arrivals, scan chains, timing-view comparison and
+crossing report were not regenerated on run 12's layouts and remain run
+11's; pins on the left edge and the notch stand higher by up to 2.16 um in
+run 12, and the network pins keep their x.
+
 1 Outline and pins
 ==================
 
@@ -31,7 +40,8 @@ produce them hold for any outline.
 The top is a 2:1 rectangle whose top-right quarter is notched out for the
 NIC's event-queue block. With the die's lower-left corner at the origin, its
 height H and its width 2H, the outline runs through (0, 0), (2H, 0),
-(2H, H/2), (H, H/2), (H, H) and (0, H). The core lies two rows (0.54 um)
+(2H, H/2), (H, H/2), (H, H) and (0, H), with the lower half then grown by
+the port band's lift (2.16 um in run 12). The core lies two rows (0.54 um)
 inside every edge, the notch's two edges included. The floorplan script
 (``flow/meaux_rma/floorplan.tcl``) takes H/2 as the larger of two needs,
 rounded up to whole rows of 0.27 um:
@@ -51,31 +61,31 @@ taps at 58% utilization, and its width then follows from the same area
 outline figures are listed below.
 
 ========================  ================================  ====================================
-Figure                    Rule                              Run 10
+Figure                    Rule                              Run 12
 ========================  ================================  ====================================
-Top die                   2H x H, top-right quarter         481.680 x 240.840 um
-                          notched out
-Top bounding box          2H x H                            116,007.8 um2
-Top die area              three quarters of 2H x H          87,005.9 um2
-Top core                  0.54 um inside every edge         480.600 x 239.760 um, the notch's
-                                                            inner corner at (240.300, 119.880)
+Top die                   2H x H, top-right quarter         481.680 x 243.000 um
+                          notched out, lower half grown
+                          by the band's lift
+Top bounding box          2H x (H + lift)                   117,048.2 um2
+Top die area              bounding box less the notch       88,046.3 um2
+Top core                  0.54 um inside every edge         480.600 x 242.460 um, the notch's
+                                                            inner corner at (240.300, 122.040)
 Height set by             the larger need                   utilization, 240.64 um, against
                                                             233.74 um for the partition row
                                                             and a 14 um strip
 Crossbar strip            the height left above the         17.55 um, from the row's top edge
-                          partition row                     at y = 102.870 um to the notch at
-                                                            y = 120.420 um
+                          partition row                     at y = 105.030 um to the notch at
+                                                            y = 122.580 um
 Partition die             rows from the scan netlist,       100.332 x 100.710 um
                           then the width                    (10,104.4 um2)
 Partition core            0.54 um inside every edge         99.252 x 99.630 um
 ========================  ================================  ====================================
 
-In run 11 the partition places at 57.8%, and the top at 50.8% of its core
+In run 12 the partition places at 57.8%, and the top at 50.0% of its core
 outside the partitions. The top's limits file
 (``signoff/meaux_rma.limits.toml``) bounds its bounding box at 118,000 um2
-and the partition's file bounds the partition at 10,300 um2. Both run-11
-outlines lie within their bounds, and sign-off's verdicts on them are
-that both pass (the goals check).
+and the partition's file bounds the partition at 10,300 um2. Both run-12
+outlines lie within their bounds, and sign-off's goals check passes on both.
 
 1.2 Placement inside the outline
 --------------------------------
@@ -90,20 +100,24 @@ its foot, and end about 24 um short of the notch. The crossbar runs below
 them and through the strip above the partition row, the host port lies at
 the left edge beside its pins and the event port at the notch's inner
 corner. The clock generator has a 16 by 8 um fence at the middle of the
-partition row's top edge. The placements of run 11 are listed below.
+partition row's top edge. The placements of run 12 are listed below.
 
 ========================  ===========================================================
-Item                      Run 10
+Item                      Run 12
 ========================  ===========================================================
 Partitions                lower-left corners at x = 10.800, 119.232, 227.664 and
-                          336.096 um and y = 2.160 um, a pitch of 108.432 um with
-                          channels of 8.100 um
+                          336.096 um and y = 4.320 um, a pitch of 108.432 um with
+                          channels of 8.100 um (run 12)
+Port band                 twelve rows under each partition, y = 0.540 to
+                          3.780 um, an exclusive fence for the 2,072 network
+                          port buffers (``BUFx2_ASAP7_75t_R``)
 Beside the row            10.800 um from the die's left edge to ``u_port0``, and
                           45.252 um from the right edge of ``u_port3``
                           (x = 436.428 um) to the die's right edge
 Bank columns              from x = 22.518 to 216.312 um, data SRAMs at
-                          y = 155.520 um, tag SRAMs at y = 131.760 um
-Clock generator fence     (215.614, 104.870) to (231.614, 112.870) um
+                          y = 157.680 um, tag SRAMs at y = 133.920 um (run 12)
+Clock generator fence     (215.614, 107.030) to (231.614, 115.030) um during
+                          placement; the final database keeps no fence
 ========================  ===========================================================
 
 .. figure:: images/meaux_rma_route.png
@@ -206,7 +220,9 @@ layer's spacing from the top's pins there. Inside the outline the top keeps
 its own cell keep-outs: a 2 um halo around every SRAM and partition, and up
 to 2 um above the partitions' top edge the 10 um channel left of partition
 0, the channels between partitions and everything right of partition 3. In
-run 11 these reach y = 104.870 um, and the top has no cell below that line.
+run 12 these reach y = 107.030 um, and below that line the top has only the
+port band's buffers and taps, under the partitions and up to 0.54 um from
+their bottom edges.
 These keep-outs need nothing from the NIC.
 
 2 Clocks
@@ -347,9 +363,10 @@ clk_port  ``netN_*``              clk_port at its source, the clock       the so
                                   the flat mean in flat timing
 ========  ======================  ======================================  ===========================
 
-The network nets carry no cell of the top. Each of the 2,072 nets joins its
-pin straight to the partition pin above it, across the 2.16 um between the
-die's edge and the partition (run 11), and the partition owns their timing.
+Each of the 2,072 network pins has one top buffer (``BUFx2_ASAP7_75t_R``)
+in the port band, between the pin and the partition pin straight above it,
+4.32 um from the die's edge (run 12); no other top cell stands on those
+nets, and the partition's input budget and hold repair stand at its pins.
 The top's sign-off counts the network budgets from clk_port as it leaves
 the clock generator's mux, while the partitions' clk_port registers take
 their clock later, by the delay of the trunks and of the partition's own
@@ -528,8 +545,8 @@ counts clk_port cycles as ``clk_port_phase`` pulses.
 The block has one domain, ``VDD`` and ``VSS``. Every level has M1 and M2
 rails. A partition has M5 straps and its supply pins on M5. The top has M5,
 M6 and M7 straps, reaches the partitions' M5 pins from M6 and the SRAMs' M4
-rails from M5 and M6, and has its supply pins on M7. The straps are listed
-below, in um.
+rails from M5 stripes of the SRAMs' own grid (run 12), and has its supply
+pins on M7. The straps are listed below, in um.
 
 =====  ======  ==========  =====  =======  =====  ======  =================================
 Layer  Level   Direction   Width  Spacing  Pitch  Offset  Use
@@ -537,7 +554,8 @@ Layer  Level   Direction   Width  Spacing  Pitch  Offset  Use
 M1     both    horizontal  0.018  --       row    --      cell rails
 M2     both    horizontal  0.018  --       row    --      cell rails
 M5     part.   vertical    0.120  0.072    5.4    2.7     the partition's straps and pins
-M5     top     vertical    0.120  0.072    10.8   2.7     to the SRAMs' M4 rails
+M5     top     vertical    0.120  0.072    10.8   2.7     core straps
+M5     SRAMs   vertical    0.216  0.072    1.8    0.9     over each SRAM, to its M4 rails
 M6     top     horizontal  0.288  0.096    10.8   2.7     to the partitions' M5 pins
 M7     top     vertical    0.544  0.128    10.8   5.4     supply pins
 =====  ======  ==========  =====  =======  =====  ======  =================================
@@ -558,25 +576,23 @@ it, and those points are the sources of the block's IR analysis.
 
 The specification allows 3% static drop on each rail. Because the drops of
 the two levels add, the limits files give the top 2.0% and each partition
-1.0%. The IR split (``make ir-split``) on the sign-off of the run-11 layouts
+1.0%. The IR split (``make ir-split``) on the sign-off of the run-12 layouts
 gives the drops below, in percent of the supply.
 
 ====  ==========================  ==========================  ==========================  ======
 Rail  ``meaux_rma``               ``rma_port``                Sum                         Budget
 ====  ==========================  ==========================  ==========================  ======
-VDD   3.67 (fails 2.00)           0.12                        3.79 (fails)                3.00
-VSS   3.55 (fails 2.00)           0.15                        3.70 (fails)                3.00
+VDD   1.46                        0.12                        1.59                        3.00
+VSS   1.18                        0.15                        1.33                        3.00
 ====  ==========================  ==========================  ==========================  ======
 
-The top's drop fails its share, worst at the tag SRAMs of banks 1 and 0:
-the M5 and M6 straps every 10.8 um leave the SRAMs' M4 rails too few vias
-(run 09, with straps every 5.4 um, dropped 0.91%). Denser M5 straps over the
-SRAMs alone are planned and not run. These drops rest on the power of run
-11, 119.5 mW for the top with each partition at 4.34 mW. The SRAMs' power is not
-computed from their views but set in the limits file, 6 mW for each
-``fakeram_256x128`` and 3 mW for each ``fakeram7_128x64``. That is 60 mW for
-the 12 SRAMs, about half of the top's 119.5 mW in run 11, so the power and
-the drop are estimates.
+In run 11, with the core's M5 straps alone over the SRAMs, the top dropped
+3.67% on VDD at the tag SRAMs; their own M5 stripes took that away (run 12).
+These drops rest on the power of run 12, 119.8 mW for the top with each
+partition at 4.34 mW. The SRAMs' power is not computed from their views but
+set in the limits file, 6 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeram7_128x64``. That is 60 mW for the 12 SRAMs, more than half of the
+top's power, so the power and the drop are estimates.
 
 5 Scan
 ======

@@ -28,6 +28,10 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 10   meaux_rma     trial H3   routing          +4.3    0          +12.1   2         0      --
 11   rma_port      95c252e    sign-off         +40.3   0          +4.4    0         0      6,221
 11   meaux_rma     03e2ca5    sign-off         +1.3    0          +5.0    0         0      12,094
+12   meaux_rma     trial A    sign-off         -9.5    -42.7      +1.4    1         0      --
+12   meaux_rma     trial E    ECO              -2.4    -2.4       +8.5    1         0      --
+12   rma_port      289dfda    sign-off         +40.3   0          +4.4    0         0      6,221
+12   meaux_rma     289dfda    sign-off         +7.4    0          +1.4    1         0      12,427
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -53,3 +57,9 @@ Runs 11 are sign-off's, from ``make signoff`` in a clean clone (recorded in
 ``runs/11_signoff.rst``): the partition passed, and the top failed its IR
 check with its port-buffer item open.
 
+Runs 12 (``runs/12_port_band.rst``): trial A is the port band's first layout,
+built from a working copy with the port band and SRAM grid of ``cb516db``
+and the ECO of ``a39b6a3``, in sign-off's whole run; trial E its ECO with SLVT
+allowed, in the flow's own reports. The sign-off rows come from the clean clone of ``289dfda``: both levels
+pass (the partition's layout is run 11's); flat timing at FF finds the top's
+hold 1.28 ps short at 25 crossing registers of partitions 2 and 3.
