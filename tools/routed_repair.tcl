@@ -8,10 +8,8 @@
 # loses. Hold repair takes the delay cells, which stay barred elsewhere.
 set hold_lib_cells [get_lib_cells $hold_cells]
 unset_dont_use $hold_lib_cells
-# A level may aim its setup further here than in its other repairs.
-set routed_margin [expr {[info exists routed_setup_margin] ? $routed_setup_margin : $setup_margin}]
 repair_routed_timing -rounds $routed_repair_rounds \
-  -setup_margin $routed_margin -hold_margin $hold_margin \
+  -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -output_drc $report_dir/drc_eco.rpt]
 set_dont_use $hold_lib_cells
