@@ -130,13 +130,8 @@ proc stronger_master {master} {
   return $best
 }
 
-# Slew and load faults mended at their drivers
-# The driver of each net that breaks a limit takes the next stronger cell
-# of its kind. A net whose driver has none, a register for instance, or
-# whose driver was sized up in an earlier round and still fails, gets a
-# buffer halfway to the loads that break the limit, which drives them.
-proc mend_electrical_faults {buffer_cell} {
-  global electrical_sized
+# Pins over a slew or load limit, by net name
+proc electrical_fault_pins {} {
   set faults {}
   foreach kind {-max_slew -max_capacitance} {
     with_output_to_variable text [list report_check_types $kind -violators -format end]
@@ -151,6 +146,17 @@ proc mend_electrical_faults {buffer_cell} {
       }
     }
   }
+  return $faults
+}
+
+# Slew and load faults mended at their drivers
+# The driver of each net that breaks a limit takes the next stronger cell
+# of its kind. A net whose driver has none, a register for instance, or
+# whose driver was sized up in an earlier round and still fails, gets a
+# buffer halfway to the loads that break the limit, which drives them.
+proc mend_electrical_faults {buffer_cell} {
+  global electrical_sized
+  set faults [electrical_fault_pins]
 
   set resized 0
   set buffered 0
@@ -365,4 +371,55 @@ proc eco_round {report_dir corners round} {
   # alone on the same layout; a seed of the round's own lets it work again.
   detailed_route -output_drc $report_dir/drc_eco_$round.rpt -verbose 1 -or_seed $round
   return 1
+}
+
+# Last electrical repair
+# Faults that the rounds leave lie on nets whose wires go round the crowded
+# gaps between the SRAMs, where each round's buffer halfway is moved away
+# again. The driver of each such net takes the strongest buffer of the
+# electrical buffer's kind, and those nets are routed again from scratch.
+proc last_electrical_repair {buffer_cell report_dir} {
+  set block [ord::get_db_block]
+  lassign [drive_of $buffer_cell] family drive fast flavor
+  set strongest $buffer_cell
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [drive_of [$master getName]]
+      if {[lindex $other 0] eq $family && [lindex $other 3] eq $flavor && [lindex $other 1] > $drive} {
+        set strongest [$master getName]
+        set drive [lindex $other 1]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set swapped {}
+  foreach name [dict keys [electrical_fault_pins]] {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      puts "last electrical repair: $name left as it is"
+      continue
+    }
+    replace_cell [sta::db_inst_to_sta $driver] [get_lib_cells $strongest]
+    $driver setPlacementStatus PLACED
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend swapped $name
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc_eco_last.rpt -verbose 1
+  extract_for_timing $report_dir/eco_last_electrical.spef
+  puts "last electrical repair: [llength $swapped] drivers to $strongest, [electrical_faults] faults left"
 }
