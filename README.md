@@ -23,7 +23,9 @@ The figures below come from run 12: both levels built by `make
 signoff-layouts` in a clean clone of `289dfda` (the partition's layout is
 the same as run 11's), their whole sign-off runs with `--record`, and every
 own check of `make signoff` run step by step on that build
-(`runs/12_port_band.rst` says how and why).
+(`runs/12_port_band.rst` says how and why). The commits after `289dfda`
+are documents and a refactor of the ECO's last repair, tried on run 12's
+ECO database alone; the layouts were not rebuilt at them.
 
 ## RTL freeze
 
