@@ -43,7 +43,12 @@ STAMP_INPUTS_$(1)_place     = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/pl
 STAMP_INPUTS_$(1)_cts       = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/stages/cts.tcl
 STAMP_INPUTS_$(1)_route     = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/route.tcl
 STAMP_INPUTS_$(1)_eco       = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/eco.tcl $(ROUTED_REPAIR)
+STAMP_INPUTS_$(1)_balance   = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/balance.tcl flow/stages/balance.tcl
 STAMP_INPUTS_$(1)_finish    = $(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/stages/finish.tcl
+
+# A level with a balance file balances its partitions' clocks on the routed
+# database, between the ECO and the finish stage.
+FINISH_FROM_$(1) := $(if $(wildcard flow/$(1)/balance.tcl),5_balance,5_eco)
 
 $(BUILD)/stamps/$(1)_floorplan.sha: $(NETLIST_$(1)) $(SDC_$(1))
 
@@ -72,9 +77,14 @@ $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/stamps/$(1)_eco.sha
 	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/eco/eco.log flow/stages/eco.tcl
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_eco.odb $(BUILD)/stamps/$(1)_finish.sha
-	@mkdir -p $$(@D)/final
+$(BUILD)/$(1)/5_balance.odb: $(BUILD)/$(1)/5_eco.odb $(BUILD)/stamps/$(1)_balance.sha
+	@mkdir -p $$(@D)/balance
 	$(call routed_env,$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
+	  -log $$(@D)/balance/balance.log flow/stages/balance.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/$$(FINISH_FROM_$(1)).odb $(BUILD)/stamps/$(1)_finish.sha
+	@mkdir -p $$(@D)/final
+	$(call routed_env,$(1)) FINISH_FROM=$$(FINISH_FROM_$(1)) $$(PLACE_ROUTE) -exit -no_init -threads $$(LAYOUT_THREADS) \
 	  -log $$(@D)/final/finish.log flow/stages/finish.tcl
 
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.odb

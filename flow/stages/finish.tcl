@@ -10,7 +10,9 @@ source $flow_dir/$design/setup.tcl
 set report_dir $build_dir/final
 file mkdir $report_dir
 
-open_stage 5_eco $timing_corners
+# The stage before: the ECO's, or the partition clock balance's where the
+# level has one (make passes it)
+open_stage $::env(FINISH_FROM) $timing_corners
 set_thread_count $threads
 
 # Fill and supplies
