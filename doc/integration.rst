@@ -14,22 +14,18 @@ resets.
 
 The signal-level rules of every port are given in the interface
 specification (``interface.rst``), and the implementation in the plan
-(``plan.rst``). Figures that depend on the layout come from run 11, in
-which ``make signoff`` built both levels from a clean clone with the RTL of
-``222f98b`` and signed them off: the partition at commit ``95c252e`` and the
-top at ``03e2ca5``, whose partition layout is the same. They are marked
-"run 11" in the text or as a column head. The trials behind the outlines are
-run 11. Every layout figure changes with any new outline, and the rules that
-produce them hold for any outline.
-
-Run 12 raised the partition row by 2.16 um onto a port band of rows that
-holds a buffer for each network port, grew the top's lower half by the same
-height, and gave the SRAMs M5 stripes of their own. The outline, placement,
-keep-out, port-buffer and grid figures below are run 12's and say so. The
-pin positions, clock arrivals, scan chains, timing-view comparison and
-crossing report were not regenerated on run 12's layouts and remain run
-11's; pins on the left edge and the notch stand higher by up to 2.16 um in
-run 12, and the network pins keep their x.
+(``plan.rst``). Figures that depend on the layout come from run 13, in
+which ``make signoff`` built both levels from a clean clone of ``f01262b``
+with the RTL of ``222f98b`` and signed both off. Run 13's floorplan,
+placement, tree, routing and ECO are those of run 12, database for
+database, and it adds one stage after the ECO that balances each
+partition's two clocks (section 2.3). Figures measured on run 12's layouts
+before that stage (outline, placement, keep-outs, port band, grid) hold for
+run 13 and are marked "run 12"; figures that the stage can move (clock
+arrivals, the crossing report, timing, the hand-off checks) are run 13's.
+The trials behind the outlines are recorded in runs 10 and 12. Every layout
+figure changes with any new outline, and the rules that produce them hold
+for any outline.
 
 1 Outline and pins
 ==================
@@ -122,7 +118,7 @@ Clock generator fence     (215.614, 107.030) to (231.614, 115.030) um during
 
 .. figure:: images/meaux_rma_route.png
 
-   Top level after routing (run 11): SRAM columns at the upper left, the
+   Top level after routing (run 13): SRAM columns at the upper left, the
    crossbar band, and the four partitions along the bottom, with the space
    right of ``u_port3`` left free.
 
@@ -135,20 +131,20 @@ its span, in the order of its port patterns, each bus in bit order and the
 ports of one pattern by name, and snaps every pin to a track of its layer. A
 row that would leave less than two tracks for each pin stops the floorplan.
 The rows are listed below, counted from the lower or left end of each span.
-Positions in run 11 are pin centres in um from the die's lower-left corner,
+Positions in run 13 are pin centres in um from the die's lower-left corner,
 read from the final layout.
 
 =================  ========================================  ===========================  =====  ===============================
-Interface          Ports in order                            Edge and span                Layer  Run 10
+Interface          Ports in order                            Edge and span                Layer  Run 13
 =================  ========================================  ===========================  =====  ===============================
-Scan, reset, ring  ``scan_en``, ``scan_mode``, ``scan_in``,  left edge, 0.45 H to         M4     y = 108.444 to 117.948
+Scan, reset, ring  ``scan_en``, ``scan_mode``, ``scan_in``,  left edge, 0.45 H to         M4     y = 109.404 to 119.004
                    ``scan_out``, ``rst_core_n``,             0.49 H
                    ``rst_evt_n``, ``rst_port_n``,
                    ``rst_ring_n``, ``clk_ring``,
                    ``ring_in_data``, ``ring_in_valid``,
                    ``ring_out_data``, ``ring_out_valid``
                    (89 pins)
-Host memory        ``host_req_addr``, ``host_req_be``,       left edge, 0.50 H to         M4     y = 120.492 to 238.380
+Host memory        ``host_req_addr``, ``host_req_be``,       left edge, 0.50 H to         M4     y = 121.548 to 240.540
                    ``host_req_data``, ``host_req_ready``,    0.99 H
                    ``host_req_valid``, ``host_req_write``,
                    ``host_restart``, ``host_restart_ack``,
@@ -162,11 +158,11 @@ Network port N     ``netN_in_valid``, ``netN_in_data``,      bottom edge, each p
 Port phase         ``clk_port_phase``                        bottom edge, middle of the   M5     x = 223.596
                                                              channel between
                                                              ``u_port1`` and ``u_port2``
-Clock and event    ``clk_core``, ``clk_evt_phase``,          the notch's vertical edge,   M4     x = 240.692, y = 121.452,
-                   ``evt_valid``, ``evt_ready``              from 0.54 um above its              122.460, 123.468, 124.476
+Clock and event    ``clk_core``, ``clk_evt_phase``,          the notch's vertical edge,   M4     x = 240.692, y = 123.612,
+                   ``evt_valid``, ``evt_ready``              from 0.54 um above its              124.620, 125.628, 126.636
                                                              inner corner at a 1.0 um
                                                              pitch
-Event data         ``evt_data`` (128 pins)                   the notch's horizontal       M5     y = 120.272, x = 241.500 to
+Event data         ``evt_data`` (128 pins)                   the notch's horizontal       M5     y = 122.432, x = 241.500 to
                                                              edge, over 32 um from               273.276
                                                              0.54 um right of its
                                                              inner corner
@@ -176,7 +172,7 @@ Supplies           ``VDD``, ``VSS``                          straps over the who
 
 A network port's pins follow the partition's own bottom rows, inputs over
 0.01 to 0.49 of its width and outputs over 0.51 to 0.99, so that each port's
-pins lie right under its partition (run 11: ``net0_in_*`` at x = 11.916 to
+pins lie right under its partition (run 13: ``net0_in_*`` at x = 11.916 to
 59.868, and ``net0_out_*``, ``net0_link_up`` and ``net0_peer_up`` at 62.076
 to 110.028). All 2,072 network pins stand at the x of the partition pin
 that they join. The host row sets the least die height that the pin rules
@@ -213,7 +209,7 @@ Over the partitions                     M1 to M5 (partition), M6 and    M8, M9
 Notch                                   none                            every layer
 ======================================  ==============================  ===============
 
-The final DEF of run 11 holds no shape on M8, M9 or Pad. The NIC must place
+The final DEF of run 13 holds no shape on M8, M9 or Pad. The NIC must place
 nothing inside the outline below M8, and its grid takes M8 to feed the top's
 M7 straps (section 4). Its wires and pins along the notch's edges keep the
 layer's spacing from the top's pins there. Inside the outline the top keeps
@@ -289,7 +285,12 @@ built by script with the same three SLVT stages (``BUFx16f``, ``BUFx12f``,
 ``BUFx8``) on M6 and M7 with double width and spacing. Delay buffers behind
 the matching buffer bring clk_port and ``clk_core`` to the partition pins
 together in the functional mode. In shift the matching buffer is skipped, as
-the divider flops are. The top's own ``clk_core`` registers and SRAMs hang on
+the divider flops are. The routed trunks reach the row's right half with
+``clk_core`` about 15 ps later against clk_port than the left half, so a
+stage after the ECO gives the clk_port pin of each partition whose gap lies
+more than 7 ps over the least one a delay buffer behind the trunk's last
+stage. In run 13 ``u_port2`` and ``u_port3`` each have one
+``BUFx4_ASAP7_75t_SL`` there. The top's own ``clk_core`` registers and SRAMs hang on
 a branch that starts behind the core mux and is delayed to meet the
 partitions' registers, so it follows them in both modes. Each partition
 balances its own two trees at its crossing registers.
@@ -298,36 +299,37 @@ The specification limits the insertion delay from the ``clk_core`` pin to
 600 ps for ``clk_core`` and 710 ps for the divided clocks, the skew within
 each domain to 100 ps, and the gap between ``clk_core`` and clk_port at every
 partition's crossing registers to 50 ps (section 7). The flat clock report
-(``make clock-report``) of run 11 gives the arrivals below, in ps from each clock's source pin, as the least,
+(``make clock-report``) of run 13 gives the arrivals below, in ps from each clock's source pin, as the least,
 mean and largest over every register clock pin of the domain. SRAM clock
 pins and the divider flops are not counted.
 
 ==========  ======  =========  =======================  =======================  =====
 Clock       Mode    Registers  SS (skew)                FF (skew)                Limit
 ==========  ======  =========  =======================  =======================  =====
-clk_core    func    20,137     409.7, 446.1, 500.3      255.7, 283.5, 326.2      600
-                               (90.6)                   (70.5)
-clk_port    func    37,716     450.8, 462.4, 472.5      281.5, 291.5, 300.2      710
-                               (21.7)                   (18.7)
-clk_evt     func    133        313.0, 319.7, 330.9      192.1, 196.0, 198.8      710
-                               (17.9)                   (6.7)
-clk_ring    func    890        248.1, 255.1, 265.3      165.1, 175.9, 188.2      none
-                               (17.2)                   (23.1)
-clk_core    shift   20,137     347.7, 384.1, 438.3      216.0, 243.8, 286.6      600
-                               (90.6)                   (70.5)
-clk_port    shift   37,716     369.5, 381.1, 391.2      238.2, 248.1, 256.9      710
-                               (21.7)                   (18.7)
-clk_evt     shift   133        244.1, 250.8, 262.1      154.8, 158.7, 161.5      710
-                               (17.9)                   (6.7)
-clk_ring    shift   890        248.1, 255.1, 265.3      165.1, 175.9, 188.2      none
-                               (17.2)                   (23.1)
+clk_core    func    20,137     406.0, 446.5, 478.7      249.4, 283.6, 309.1      600
+                               (72.7)                   (59.7)
+clk_port    func    37,716     452.6, 469.4, 485.2      285.8, 297.6, 308.6      710
+                               (32.6)                   (22.8)
+clk_evt     func    133        284.8, 342.9, 376.9      164.9, 201.8, 225.2      710
+                               (92.1)                   (60.3)
+clk_ring    func    890        271.7, 275.6, 281.1      182.6, 192.4, 203.4      none
+                               (9.4)                    (20.8)
+clk_core    shift   20,137     344.2, 384.7, 416.9      209.9, 244.1, 269.6      600
+                               (72.7)                   (59.7)
+clk_port    shift   37,716     379.3, 396.1, 411.9      246.2, 258.0, 269.0      710
+                               (32.6)                   (22.8)
+clk_evt     shift   133        216.6, 274.7, 308.7      128.0, 164.9, 188.3      710
+                               (92.1)                   (60.3)
+clk_ring    shift   890        271.7, 275.6, 281.1      182.6, 192.4, 203.4      none
+                               (9.4)                    (20.8)
 ==========  ======  =========  =======================  =======================  =====
 
-Every figure passed its limit. The skew of ``clk_core`` has the least margin,
-90.6 ps at SS against 100 ps, and its latest register in both modes and
-corners is in the event port's completion queue. The reports of run 11 stand
+Every figure passed its limit. The skew of clk_evt has the least margin,
+92.1 ps at SS against 100 ps, between two registers of the event port's
+data (``u_event_port.evt_data``). The latest ``clk_core`` register in both
+modes and corners is in bank 1's response stage. The reports of run 13 stand
 in ``build/flat``, and excerpts of them in ``runs/excerpts/``. Sign-off's
-clocks check passed on the final run-11 top.
+clocks check passed on the final run-13 top.
 
 2.4 What the chip's tree must match
 -----------------------------------
@@ -348,16 +350,16 @@ registers, the partitions' included. The means below are the flat clock
 report's (section 2.3).
 
 ========  ======================  ======================================  ===========================
-Clock     Ports                   Reference                               Run 10, layout before the
-                                                                          electrical ECO, SS / FF
+Clock     Ports                   Reference                               Run 13, func mode,
+                                                                          SS / FF
 ========  ======================  ======================================  ===========================
-clk_core  ``host_*``, phase       mean arrival of the top's clk_core      446.1 / 283.4 ps
+clk_core  ``host_*``, phase       mean arrival of the top's clk_core      446.5 / 283.6 ps
           outputs, ``scan_*``     registers
-clk_evt   ``evt_*``               mean arrival of the event port's        319.9 / 196.1 ps
+clk_evt   ``evt_*``               mean arrival of the event port's        342.9 / 201.8 ps
                                   clk_evt registers
-clk_ring  ``ring_*``              mean arrival of the ring registers      255.2 / 175.9 ps
+clk_ring  ``ring_*``              mean arrival of the ring registers      275.6 / 192.4 ps
 clk_port  ``netN_*``              clk_port at its source, the clock       the source in the top's
-                                  generator's mux output, in the top's    sign-off, 462.5 / 291.5 ps
+                                  generator's mux output, in the top's    sign-off, 469.4 / 297.6 ps
                                   sign-off, because every clk_port        in flat timing
                                   register stands in a partition, and
                                   the flat mean in flat timing
@@ -384,9 +386,10 @@ the following.
   no more than 250 ps after that edge. A transport block whose registers
   take their clock at that edge or later needs no hold delay of its own on
   these nets.
-* At a network input the NIC's driver sees the partition's own pin buffer
-  over about 2 um of the top's wire, and a network output is driven by the
-  partition's pin buffer over the same, with no top cell between.
+* At a network input the NIC's driver sees the top's port buffer in the
+  port band, which drives the partition's own pin buffer straight above it,
+  and a network output passes from the partition's pin buffer through the
+  top's port buffer to the pin.
 * The top's sign-off times the partitions from their views, with the
   trunks' delay and the delay inside the partition included, so it checks
   that the partition's hold delay covers the real delay from the source
@@ -397,9 +400,9 @@ the NIC) only gets easier as the reference moves one way. Once the top's
 sign-off and flat timing both meet the network budgets, a transport block
 clocked anywhere between the clk_port source and the flat mean meets them
 as well. That follows from the two kinds of timing and is not run itself.
-Both met the network budgets at SS and FF in run 09. On the run-11 layouts
-the top's sign-off met every slack item (worst setup +1.3 ps at SS, worst
-hold +5.0 ps at FF), and flat timing met every group in both modes at SS and
+Both met the network budgets at SS and FF in run 09. On the run-13 layouts
+the top's sign-off met every slack item (worst setup +7.4 ps at SS, worst
+hold +1.4 ps at FF), and flat timing met every group in both modes at SS and
 FF.
 
 3 Resets
@@ -565,7 +568,7 @@ pitch, which leaves their tracks to the crossbar's wires over the
 partitions. A trial of run 10 (G1) with the top's straps every 5.4 um did not
 route clean. Each M7 pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um
 apart, and the straps run over the whole height of the core, up to the notch
-in its right half. In run 11 the first pitch lies at x = 5.94 um and the last at the
+in its right half. In run 13 the first pitch lies at x = 5.94 um and the last at the
 core's right edge, where only its ``VSS`` strap fits, so there are 44
 ``VDD`` and 45 ``VSS`` straps. M6 and M7 are joined by vias at a cut pitch
 of 0.08 um. The NIC's grid feeds every M7 strap from M8 every 20 um along
@@ -576,7 +579,7 @@ it, and those points are the sources of the block's IR analysis.
 
 The specification allows 3% static drop on each rail. Because the drops of
 the two levels add, the limits files give the top 2.0% and each partition
-1.0%. The IR split (``make ir-split``) on the sign-off of the run-12 layouts
+1.0%. The IR split (``make ir-split``) on the sign-off of the run-13 layouts
 gives the drops below, in percent of the supply.
 
 ====  ==========================  ==========================  ==========================  ======
@@ -588,7 +591,7 @@ VSS   1.18                        0.15                        1.33              
 
 In run 11, with the core's M5 straps alone over the SRAMs, the top dropped
 3.67% on VDD at the tag SRAMs; their own M5 stripes took that away (run 12).
-These drops rest on the power of run 12, 119.8 mW for the top with each
+These drops rest on the power of run 13, 119.8 mW for the top with each
 partition at 4.34 mW. The SRAMs' power is not computed from their views but
 set in the limits file, 6 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeram7_128x64``. That is 60 mW for the 12 SRAMs, more than half of the
@@ -608,17 +611,17 @@ the clock order ``clk_core``, ``clk_ring``, ``clk_core``, clk_evt, then chain k
 of ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, and leaves at
 ``scan_out[k]``. Inside a partition the order is ``clk_core``, ``clk_ring``,
 ``clk_core``, clk_port. The ASAP7 scan flops have only an inverting output,
-so each chain inverts the data at every stage. The chain figures of run 11,
+so each chain inverts the data at every stage. The chain figures of run 13,
 from the chain reports of the placement stage, are listed below.
 
 ========================  ======================================  =========================
 Figure                    Top, own flops                          Each partition copy
 ========================  ======================================  =========================
 Flops per chain           1,945 to 1,946 (15,565 in all)          1,351 to 1,352 (10,813)
-Lockup latches            13 (1 to 3 a chain)                     18 (2 to 4 a chain)
-Clocks in a chain         ``clk_core`` alone in chains 1 to 4,    ``clk_core``, clk_port in
+Lockup latches            12 (1 to 3 a chain)                     18 (2 to 4 a chain)
+Clocks in a chain         ``clk_core`` alone in chains 1 to 5,    ``clk_core``, clk_port in
                           with ``clk_ring`` in chain 0 and        every chain, with
-                          clk_evt in chains 5 to 7                ``clk_ring`` in chain 7
+                          clk_evt in chains 6 and 7               ``clk_ring`` in chain 7
 Whole chain, pin to pin   7,349 to 7,354 flops, so one load
                           takes 7,354 shift cycles (73.5 us at
                           100 MHz)
@@ -770,7 +773,7 @@ run-11 layouts it passed both again.
 The constraints have no multicycle path. Every exception is listed below
 with its reason. Sign-off counted 10 exceptions over 214 end points at the
 top and 9 over 166 in the partition in run 09, and
-10 over 214 at the top and 9 over 158 in the partition in run 11.
+10 over 214 at the top and 9 over 158 in the partition in run 13.
 
 ==================  =========================================  =====  =====  ==============================================
 Exception           Constraint                                 Mode   Level  Reason
@@ -834,21 +837,22 @@ line of its own. The last line gives the session's count, for example
 ``clock_report func SS: 8 passed, 0 failed`` (four clocks and four copies),
 and a session passes only with no failure. Read worst_pair against the limit
 for each copy. mean_gap shows which clock arrives later on average. The
-worst pairs of run 11 are listed below, in ps.
+worst pairs of run 13 are listed below, in ps.
 
 ========  =======  =======  ========  ========
 Copy      func SS  func FF  shift SS  shift FF
 ========  =======  =======  ========  ========
-u_port0   12.8     10.6     18.2      9.2
-u_port1   13.7     11.3     17.4      8.5
-u_port2   11.8     15.4     31.1      19.1
-u_port3   12.7     16.2     32.0      19.9
+u_port0   6.6      8.0      18.1      8.1
+u_port1   6.9      8.2      18.4      8.3
+u_port2   12.6     9.1      10.7      9.1
+u_port3   12.4     9.4      10.9      9.5
 ========  =======  =======  ========  ========
 
-Every copy passed in every session, and the shift mode at SS has the widest
-pairs. In ``u_port2`` and ``u_port3`` clk_port reaches the crossing
-registers first in every session (mean_gap of -5.2 to -25.3 ps), and in
-``u_port0`` and ``u_port1`` it does so only in the shift mode. A fault case
+Every copy passed in every session, and the widest pair is 18.4 ps
+(``u_port1``, shift SS). clk_port reaches the crossing registers first
+(a negative mean_gap, down to -11.8 ps) in every copy and session but
+``u_port2`` and ``u_port3`` at func SS, where it comes 7.3 and 7.4 ps after
+``clk_core`` behind the balance stage's delay buffers. A fault case
 (``make clock-report-fault``) makes a trunk buffer of one partition's
 clk_port 150 ps late and must fail that copy.
 
@@ -864,25 +868,30 @@ outlines, is recorded in ``runs/09_whole_signoff.rst``.
 ============================  ============================================================
 Run                           Result
 ============================  ============================================================
-Layouts, run 11               Both levels built by the flow from a clean clone, the
-                              partition at ``95c252e`` and the top at ``03e2ca5``. The
-                              partition places at 57.8% and the top at 50.8% outside
-                              the partitions. The flow's final reports give setup
-                              +26.92 ps at SS and hold +4.36 ps at FF in the
-                              partition, and setup +2.38 ps at SS and hold +10.85 ps
-                              at FF at the top, with no DRC, wiring, antenna or
-                              electrical fault at either level.
-Clock report, run 11          passed at SS and FF in both modes (sections 2.3 and 7)
-Partition sign-off, run 11    SIGNOFF PASS, 26 checks, setup +40.3 ps at SS and
-                              hold +4.4 ps at FF
-Top sign-off, run 11          not signed off: 26 checks pass, ir fails (3.67% VDD),
-                              electrical is open on the port-buffer rule alone
-                              (every slew and load item passes); setup +1.3 ps at
-                              SS, hold +5.0 ps at FF
-IR split, run 11              fails, VDD 3.79% against 3% (section 4.2)
+Layouts, run 13               Both levels built by ``make signoff`` in a clean clone of
+                              ``f01262b``. The partition places at 57.8% and the top at
+                              50.0% outside the partitions. The flow's final reports give
+                              setup +26.92 ps at SS and hold +4.36 ps at FF in the
+                              partition, and setup +2.82 ps at SS and hold +11.40 ps at
+                              FF at the top, with no DRC, wiring, antenna or electrical
+                              fault at either level.
+Partition sign-off, run 13    SIGNOFF PASS, 27 checks, setup +40.3 ps at SS and hold
+                              +4.4 ps at FF, IR drop 0.149%
+Top sign-off, run 13          SIGNOFF PASS, 29 checks, setup +7.4 ps at SS and hold
+                              +1.4 ps at FF, IR drop 1.46%, 119.8 mW
+Own checks, run 13            every step of ``make signoff`` passed: four-state reset
+                              run, scan shift through every chain, floorplan and
+                              utilization checks, the clock report (sections 2.3 and
+                              7), flat timing in both modes at SS and FF (worst setup
+                              +2.82 ps at SS, worst hold +6.89 ps at FF), SLVT share,
+                              IR split (section 4.2) and the bank unit bench, each
+                              with its fault case
+Release, run 13               ``signoff run --release`` at both levels on the same
+                              layouts: not yet run
 ============================  ============================================================
 
-The open items of both levels are kept in ``signoff/pending``.
+The open items of both levels would be kept in ``signoff/pending``, which
+holds none in run 13.
 
 8.2 Hand-off views
 ------------------
@@ -948,21 +957,22 @@ row of these pins is left out only where every fault that it shows is the
 one declared, so any other fault on it fails. A declared pin that shows its
 fault in no row of a mode compared fails the check, so that a stale entry
 cannot hide a row. The two classes are listed below, with the figures of the
-run-09 layouts.
+run-13 layouts.
 
 ============  ==================  =====  ==========================  ===============================================
-Class         Pins                Mode   Run-11 layouts              Reason
+Class         Pins                Mode   Run-13 layouts              Reason
 ============  ==================  =====  ==========================  ===============================================
 Reset inputs  ``rst_core_n``,     both   views optimistic in setup   The partition bounds these inputs with
-              ``rst_port_n``,            by up to 186.6 ps at SS     ``set_max_delay -ignore_clock_latency``. A
+              ``rst_port_n``,            by up to 186.7 ps at SS     ``set_max_delay -ignore_clock_latency``. A
               ``rst_ring_n``             (``rst_ring_n`` up to       Liberty check is taken against the partition's
-                                         71.6 ps), no hold path,     clock pin with the clock's delay inside the
+                                         70.9 ps), no hold path,     clock pin with the clock's delay inside the
                                          48 rows                     partition folded in, so the model cannot leave
                                                                      that delay out.
 Scan enable   ``scan_en``         shift  timed only in flat, with    The partition's models are written from its
-                                         at least 4,461.1 ps of      functional constraints, which hold ``scan_en``
-                                         setup slack and 94.2 ps     low by case analysis, so they carry no check on
-                                         of hold slack, 8 rows       ``scan_en``.
+                                         at least 4,102.4 ps of      functional constraints, which hold ``scan_en``
+                                         setup slack and -4.47 ps    low by case analysis, so they carry no check on
+                                         of hold slack (FF,          ``scan_en``.
+                                         ``u_port0``), 8 rows
 ============  ==================  =====  ==========================  ===============================================
 
 The check does not bound either effect. For the reset inputs, and for
@@ -971,7 +981,7 @@ timing is. In this comparison flat timing met the reset inputs. The top's own ti
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
 
-``make handoff`` and ``make handoff-check`` passed on the run-11 layouts,
+``make handoff`` and ``make handoff-check`` passed on the run-13 layouts,
 with 0 of 444 judged rows failing, 56 rows not judged and every pin of both
 LEFs matching its GDS (1,030 pins of the partition, 3,425 of the top). The
 crossing report of the hand-off gives all 16 rows within the 50 ps limit.
@@ -981,15 +991,20 @@ listed below in ps.
 ======  ======  ==============  ==============  ===========
 Mode    Corner  Setup           Hold            Judged rows
 ======  ======  ==============  ==============  ===========
-func    SS      -2.60 to 2.41   -1.98 to 1.17   113
-func    FF      -1.14 to 2.76   -2.66 to 0.60   113
-shift   SS      -2.60 to 2.41   -1.98 to 1.17   109
-shift   FF      -1.14 to 2.76   -2.66 to 0.60   109
+func    SS      -2.60 to 1.74   -2.00 to 1.27   113
+func    FF      -0.67 to 2.43   -2.66 to 0.32   113
+shift   SS      -2.60 to 1.74   -2.00 to 1.27   109
+shift   FF      -0.67 to 2.43   -2.66 to 0.33   109
 ======  ======  ==============  ==============  ===========
 
-The largest optimism in setup is on the ``xrsp_valid`` inputs (1.20 ps at
-FF), and in hold on the ``net_out_data`` outputs of ``u_port0`` (1.96 ps at
-SS). ``make handoff-check-fault`` must see each check fail on a bad input.
+The largest optimism in setup is on the ``xreq_last`` output of ``u_port0``
+(2.43 ps at FF), and in hold on its ``xreq_valid`` output (1.27 ps at SS).
+The hold figure of ``scan_en`` in the table above counts the pin's budget
+from the clock's source, as every row of this comparison does. With the
+budget from the mean clock arrival, which the constraints give, flat timing
+meets it in shift at FF (section 8.1). A tester that changed ``scan_en``
+right at the clock's source edge would miss hold into ``u_port0`` by 4.47 ps
+at FF. ``make handoff-check-fault`` must see each check fail on a bad input.
 Among its cases, a crossbar input given the setup optimism of the reset
 inputs, ``scan_en`` timed only in flat in the functional mode, a reset input
 timed in hold on the views alone and a declared pin missing from the figures
@@ -1006,7 +1021,7 @@ The limits below apply to every figure of this sheet.
   at the SRAM inputs, is the typical view with a 10% derate, and so an
   estimate.
 * The SRAMs' power (6 and 3 mW each) is an estimate, and the top's power
-  (119.5 mW) and its IR drop rest on it (section 4.2). The IR
+  (119.8 mW in run 13) and its IR drop rest on it (section 4.2). The IR
   figures are static drop.
 * The kit ships no layout of the SRAMs, so their cells are empty in the
   top's GDS, and DRC and LVS do not see inside them. The kit ships no model
@@ -1015,8 +1030,8 @@ The limits below apply to every figure of this sheet.
   figures.
 * In run 09 sign-off reported its antenna check not applicable at either
   level (with frozen, rebuilt, faults and record), so no antenna figure came
-  from sign-off. In run 11 it again reports it not applicable, as the kit
-  has no antenna rules. The flow's own antenna check reports no fault on either run-11
+  from sign-off. In run 13 it again reports it not applicable, as the kit
+  has no antenna rules. The flow's own antenna check reports no fault on either run-13
   layout.
 * No test patterns were generated, and no fault coverage is claimed. The
   scan shift check is a zero-delay simulation.
@@ -1025,5 +1040,5 @@ The limits below apply to every figure of this sheet.
   stand for them.
 * The reset race of the phase outputs (section 3.3) was found by reading the
   RTL and no run exercises it.
-* The figures marked run 11 change with any new outline, and so do the
-  sign-off results of section 8.1.
+* The figures marked run 12 or run 13 change with any new outline, and so
+  do the sign-off results of section 8.1.

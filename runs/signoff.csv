@@ -2,7 +2,7 @@ name,figure,value
 meaux_rma,bench_atomics_per_1000_core_cycles,2000
 meaux_rma,bench_fetch_hit_port_cycles,8
 meaux_rma,bench_requests_per_1000_port_cycles,1000
-meaux_rma,cell_area_um2,12426.9
+meaux_rma,cell_area_um2,12427.1
 meaux_rma,core_area_um2,116267
 meaux_rma,die_area_um2,117048
 meaux_rma,excepted_endpoints,214
@@ -10,7 +10,7 @@ meaux_rma,exceptions,10
 meaux_rma,hold_slack_ns,0.001436
 meaux_rma,max_delays_ns,1.111
 meaux_rma,period_ns,1.111
-meaux_rma,power_mw,119.82
+meaux_rma,power_mw,119.823
 meaux_rma,setup_slack_ns,0.007422
 meaux_rma,synth_cells,44461
 meaux_rma,timed_endpoints,88073

@@ -32,6 +32,9 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 12   meaux_rma     trial E    ECO              -2.4    -2.4       +8.5    1         0      --
 12   rma_port      289dfda    sign-off         +40.3   0          +4.4    0         0      6,221
 12   meaux_rma     289dfda    sign-off         +7.4    0          +1.4    1         0      12,427
+13   meaux_rma     trial      balance stage    +2.8    0          +11.4   --        0      --
+13   rma_port      f01262b    sign-off         +40.3   0          +4.4    0         0      6,221
+13   meaux_rma     f01262b    sign-off         +7.4    0          +1.4    1         0      12,427
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -63,3 +66,8 @@ and the ECO of ``a39b6a3``, in sign-off's whole run; trial E its ECO with SLVT
 allowed, in the flow's own reports. The sign-off rows come from the clean clone of ``289dfda``: both levels
 pass (the partition's layout is run 11's); flat timing at FF finds the top's
 hold 1.28 ps short at 25 crossing registers of partitions 2 and 3.
+
+Runs 13 (``runs/13_clock_balance.rst``): the trial is the partition clock
+balance stage on run 12's ECO database, in the flow's own reports. The
+sign-off rows come from ``make signoff`` in a clean clone of ``f01262b``,
+whose every own check passed, flat timing at FF included.

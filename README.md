@@ -8,24 +8,21 @@ atomics touch in four cache banks of 8 KB each. It is implemented in ASAP7 at
 900 MHz as a top level, `meaux_rma`, with 12 SRAMs, and four copies of a
 hardened port partition, `rma_port`.
 
-![Top level after routing (run 12 layout): SRAM columns upper left, crossbar band and strip, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
+![Top level after routing (run 13 layout): SRAM columns upper left, crossbar band and strip, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
 
-**Top and partition pass their whole sign-off; not yet signed off.** Run 12 (commit `289dfda`, a clean clone): the
-partition passes its whole sign-off (SIGNOFF PASS, 27 checks) and the top
-passes its whole sign-off too (SIGNOFF PASS, 29 checks, port buffers and IR included). Both outlines meet their goals and their utilization
-targets. Every own check passes but flat timing, which finds 25 crossing
-registers of partitions 2 and 3 short of hold at FF by up to 1.28 ps, so
-the design is not yet signed off as the specification asks (open items
-below). The RTL is frozen at commit `222f98b`. Release 1.0 has not been
-made.
+**Signed off; release 1.0 not yet recorded.** Run 13 (commit `f01262b`, a clean clone,
+`make signoff SIGNOFF_FLAGS="--record -j 14" THREADS=8`): the partition
+passes its whole sign-off (SIGNOFF PASS, 27 checks), the top passes its
+whole sign-off (SIGNOFF PASS, 29 checks), and every own check of
+`make signoff` passes, flat timing in both modes at SS and FF included.
+Release 1.0 is to be the layouts of `f01262b`; `signoff run --release`
+has not yet been run on them. The RTL is frozen at commit
+`222f98b`.
 
-The figures below come from run 12: both levels built by `make
-signoff-layouts` in a clean clone of `289dfda` (the partition's layout is
-the same as run 11's), their whole sign-off runs with `--record`, and every
-own check of `make signoff` run step by step on that build
-(`runs/12_port_band.rst` says how and why). The commits after `289dfda`
-are documents and a refactor of the ECO's last repair, tried on run 12's
-ECO database alone; the layouts were not rebuilt at them.
+The figures below come from run 13 unless the run column says otherwise.
+Its floorplan, placement, tree, routing and ECO are run 12's, database for
+database, and it adds a stage that balances each partition's two clocks
+after the ECO. The commits after `f01262b` hold documents and records only.
 
 ## RTL freeze
 
@@ -47,48 +44,58 @@ record in `runs/` or the check that made the figure.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +40.3 ps (every mode and corner met) | +7.4 ps (every mode and corner met) | 12 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps | +1.4 ps (sign-off, partitions through their views); flat timing at FF **-1.28 ps** at 25 crossing registers | 12 |
-| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | sdc check passes | 12 |
-| Outline | die area goals in the locked limits | 10,104.4 um2 of 10,300 | 117,048.2 um2 of 118,000 | 12 |
-| Utilization, placed | partitions 58%, top 52% | 57.8% | 50.0% of its core outside the partitions | 12 |
-| Channels between partitions | at most 10 um | -- | 8.10 um | 12 |
-| SLVT share | at most 25% of cells | 0.1% placed, 2.3% routed | 0.6% placed; 2.8% routed, whole design | 12 |
-| Skew within each domain | 100 ps | flat, see the top | flat, clk_core 72.7 ps, clk_evt 92.1 ps, clk_port 27.3 ps (SS, both modes) | 12 |
-| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | counted in the top's | flat, func SS: clk_core 478.7 ps, clk_port 470.4 ps, clk_evt 376.9 ps | 12 |
-| clk_core against clk_port at crossing registers | within 50 ps | worst pair 34.3 ps (`u_port3`, shift SS) over the four copies, both modes, SS and FF, flat | | 12 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.125% VDD, 0.149% VSS | 1.46% VDD, 1.18% VSS; with the partition 1.59% and 1.33% (`make ir-split`) | 12 |
-| Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | 12 (bench) |
-| Requests per 1000 clk_port cycles | at least 1000 | 1000 | | 12 (bench) |
-| Fetch-hit latency | at most 10 clk_port cycles | 8 | | 12 (bench) |
-| Cells | estimates 23,000 per partition and 19,000 top, plan 25,297 and 44,461 own (`doc/plan.rst`, section 1) | 25,297 at depth 32 | 44,461 own | 12 (`runs/signoff.csv`) |
-| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 12 |
-| Mutants | 26 of 30, 14 of 20 in control, with the design's own bench | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | 12 |
-| DRC, LVS, routing | clean | clean | clean | 12 |
-| Electrical (slew, load, fanout, port buffers) | Liberty's and the SDC's limits, a buffer at each port | pass | pass, a buffer at each of the 2,072 network ports in the port band | 12 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +40.3 ps (every mode and corner met) | +7.4 ps (every mode and corner met); flat +2.82 ps | 13 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps | +1.4 ps (sign-off, partitions through their views); flat +6.89 ps at FF | 13 |
+| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | sdc check passes | 13 |
+| Outline | die area goals in the locked limits | 10,104.4 um2 of 10,300 | 117,048.2 um2 of 118,000 | 13 |
+| Utilization, placed | partitions 58%, top 52% | 57.8% | 50.0% of its core outside the partitions | 13 |
+| Channels between partitions | at most 10 um | -- | 8.10 um | 12 (same floorplan in 13) |
+| SLVT share | at most 25% of cells | 0.1% placed, 2.3% routed | 0.6% placed; 2.8% routed, whole design | 13 |
+| Skew within each domain | 100 ps | flat, see the top | flat, clk_core 72.7 ps, clk_evt 92.1 ps, clk_port 32.6 ps (SS, both modes) | 13 |
+| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | counted in the top's | flat, func SS: clk_core 478.7 ps, clk_port 485.2 ps, clk_evt 376.9 ps | 13 |
+| clk_core against clk_port at crossing registers | within 50 ps | worst pair 18.4 ps (`u_port1`, shift SS) over the four copies, both modes, SS and FF, flat | | 13 |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.125% VDD, 0.149% VSS | 1.46% VDD, 1.18% VSS; with the partition 1.59% and 1.33% (`make ir-split`) | 13 |
+| Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | 13 (bench) |
+| Requests per 1000 clk_port cycles | at least 1000 | 1000 | | 13 (bench) |
+| Fetch-hit latency | at most 10 clk_port cycles | 8 | | 13 (bench) |
+| Cells | estimates 23,000 per partition and 19,000 top, plan 25,297 and 44,461 own (`doc/plan.rst`, section 1) | 25,297 at depth 32 | 44,461 own | 13 (`runs/signoff.csv`) |
+| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 13 |
+| Mutants | 26 of 30, 14 of 20 in control, with the design's own bench | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | 13 |
+| DRC, LVS, routing | clean | clean | clean | 13 |
+| Electrical (slew, load, fanout, port buffers) | Liberty's and the SDC's limits, a buffer at each port | pass | pass, a buffer at each of the 2,072 network ports in the port band | 13 |
 
 ## Open items
 
-What is not yet met is listed below. The sign-off command's open items would
-stand in `signoff/pending`, which run 12 left without a row.
+Nothing stands in `signoff/pending`: both levels sign off without an open
+item. What remains is listed below.
 
-- **Flat hold at FF.** Flat timing (`make layout-checks`) finds 25
-  crossing registers of `u_port2` and `u_port3`, fed by the crossbar, short
-  of hold at FF by up to 1.28 ps (run 12); the top's own sign-off, which
-  reads the partitions through their timing views, passes hold. The ECO's
-  SLVT cells sped up those paths, against the 12 ps hold margin that covers
-  the gap between the views and flat timing. Not yet repaired; a hold margin
-  on those pins in the ECO is the next step.
-- **Release 1.0.** Sign-off refuses `--release` together with `--record`:
-  a release run compares its figures with the record that a run of its own
-  has written. Run 12 wrote the record; `signoff run --release` has not been
-  run at either level since, so no release is recorded.
-- **Hand-off on run 12's layouts.** `make handoff` and `make handoff-check`
-  passed on run 11's layouts and have not been run on run 12's, whose outline
-  grew by the port band. `doc/integration.rst` gives run 12's outline,
-  placement, port buffers, grid and IR; its pin positions, clock arrivals,
-  scan chains, timing-view comparison and crossing report are still run
-  11's.
+- **Release 1.0.** Sign-off writes a release only in a run of its own,
+  after the recorded run. `signoff run --release` has not yet been run on
+  run 13's layouts.
+- **Hold margin of `scan_en` at the source.** The hand-off check times every
+  port budget from the clock's source as well. Counted so, `scan_en` in the
+  shift mode misses hold into `u_port0` by 4.47 ps at FF in flat timing
+  (run 13), where run 11 kept 94.2 ps; with the constraints' budgets, from
+  the mean clock arrival, flat timing meets it. It is a row that the
+  comparison shows and does not judge (`doc/integration.rst`, section 8.2).
+- **The balance stage's names.** The stage's buffer goes in behind the
+  trunk's last stage on a net that `insert_buffer` creates on the driver's
+  side, while the stage's script marks the load's side, which keeps its
+  name, as the new net. The driver's net took the trunk's routing rule from
+  the net it was split from (run 13's DEF shows it) and is not marked
+  dont_touch; no later stage changes it.
+- **Surviving mutants.** Sign-off's mutants check passes at both levels,
+  and the bench has no test yet that catches these survivors of run 13. In
+  the partition: `rma_ingress.sv:178` (bit 2 of the credit sum stuck at 1
+  in the grant compare), `rma_source_table.sv:140` (bit 14 of a constant
+  inverted in the source lookup), `rma_ring_node.sv:202` (the snapshot
+  condition inverted), and in control `rma_issue.sv:454` (`pick_put` stuck
+  at 1), `rma_port_crossing.sv:111` (`capture & beat_last` stuck at 0 in the
+  bypass) and `rma_ring_node.sv:182` (`snapshot_ack_ring` stuck at 1). At
+  the top: `rma_issue.sv:454` (bit 1 of the data-phase bank stuck at 0),
+  `rma_source_table.sv:148` (bit 1 of the valid count inverted) and in
+  control `rma_issue.sv:162` (`idle` stuck at 1). The lists stand in
+  `build/signoff/<level>/mutants/mutants.csv`.
 - **Fences in the final database.** The finish stage writes the final
   database without fences. On run 12's first layout, sign-off's legality
   check counted all 49 cells of the clock generator's fence outside it,
@@ -100,7 +107,8 @@ stand in `signoff/pending`, which run 12 left without a row.
   and load faults to one or two, then moved between one and five for the
   last ten rounds, as buffers placed halfway on nets that go round the SRAMs
   were legalized away again. A last repair gives the remaining nets the
-  strongest buffer and routes them anew (run 12: one net, from 45 to 8 fF).
+  strongest buffer and routes them anew (run 12, and the same in run 13:
+  one net, from 45 to 8 fF).
 - **Outline trials.** The trials that led to the top's floorplan, and the
   ones that failed, are in run 10; the port band and the SRAM grid in run 12.
 - **Sizes.** The partition is 25,297 cells at the smallest accepted source
