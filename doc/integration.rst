@@ -507,7 +507,7 @@ netlists (four-state run, run 09). Data buses are not checked there.
 
 The phase output registers leave reset by the core's synchronizer, and the
 dividers by the clock generator's own synchronizer. Both sample the same
-pin, from the top's own clock branch in the run-11 layout, so a release of
+pin, from the top's own clock branch in the run-13 layout, so a release of
 ``rst_core_n`` that falls within their sampling windows can let them resolve
 one ``clk_core`` cycle apart. Read from the RTL, if the core's synchronizer
 releases first, both phase outputs are high for two cycles in a row before
@@ -677,14 +677,12 @@ buffer tree, because shift checks hold from a ``scan_en`` that may change at
 the clock edge. The partition's flow also repairs that hold, and the top's
 does not.
 
-On the run-11 layouts sign-off met the shift mode at every corner at both
-levels (the top's worst shift setup +400 ps at SS, hold +5.0 ps at FF), and
-the scan shift check shifted through all eight chains at each level. In run 09 the shift mode met setup and hold at SS
-and FF in sign-off and in flat timing, and a simulation of the netlists
-shifted through all eight chains at each level (scan shift check). No scan
-shift result of the run-11 netlists is quoted in this sheet. The scan shift
-check is a zero-delay netlist simulation, so its timing rests on the static
-checks.
+On the run-13 layouts sign-off met the shift mode at every corner at both
+levels (the top's worst shift setup +545 ps at SS, hold +1.4 ps at FF),
+flat timing met it at SS and FF, and the scan shift check shifted a 128-bit
+pattern through all eight chains at each level (1,736 cycles in the
+partition, 7,738 at the top). The scan shift check is a zero-delay netlist
+simulation, so its timing rests on the static checks.
 
 6 Constraints
 =============
@@ -765,7 +763,7 @@ The partition's own budgets (``constraints/rma_port.common.sdc``) face only
 the top and ask nothing of the NIC. Its network budgets, which also set
 where the hold delay of the network inputs is placed, are given in section
 2.4. Sign-off's sdc check passed both levels' budgets in run 09, and on the
-run-11 layouts it passed both again.
+run-13 layouts it passed both again.
 
 6.4 Timing exceptions
 ---------------------
@@ -887,7 +885,8 @@ Own checks, run 13            every step of ``make signoff`` passed: four-state 
                               IR split (section 4.2) and the bank unit bench, each
                               with its fault case
 Release, run 13               ``signoff run --release`` at both levels on the same
-                              layouts: not yet run
+                              layouts, release 1.0: SIGNOFF PASS, 28 checks in the
+                              partition and 30 at the top, the record check included
 ============================  ============================================================
 
 The open items of both levels would be kept in ``signoff/pending``, which

@@ -103,8 +103,8 @@ A clean clone of ``f01262b`` ran ``make signoff SIGNOFF_FLAGS="--record -j
 the partition's whole sign-off, then the top's, then every own check. It
 ended with ``13 passed, 0 failed`` after 147 minutes. Up to the ECO both
 levels' databases are run 12's: the partition's final DEF and the top's
-routed DEF are the same, byte for byte, and the top's ECO gave the same
-slacks. The balance stage gave the same gaps and buffers as the trial
+routed DEF are the same as run 12's apart from their header lines, and the
+top's ECO gave the same slacks round by round. The balance stage gave the same gaps and buffers as the trial
 above.
 
 Partition: ``SIGNOFF PASS rma_port: 27 passed``, setup +40.3 ps at SS, hold
@@ -174,3 +174,20 @@ Not checked
   dont_touch. No later stage touches it, and the DEF shows the rule.
 * The stage measures the gaps at FF alone; the SS gaps of this run come
   from the clock report.
+
+Release 1.0
+===========
+
+After the recorded run, ``signoff run --release -j 14`` ran at each level
+in the same clone on the same layouts, one after the other: the partition's
+with the recorded ``runs/signoff.csv`` in the working tree of ``f01262b``,
+the top's with the tree at ``f8bad5a``, which commits that file unchanged
+and otherwise only documents. Both passed with nothing open, and each
+record check found the run's figures within 2% of the recorded ones:
+
+* ``SIGNOFF PASS rma_port: 28 passed`` (31 minutes)
+* ``SIGNOFF PASS meaux_rma: 30 passed`` (44 minutes)
+
+The verdict lines stand in ``runs/excerpts/release_rma_port_run13.txt``
+and ``runs/excerpts/release_meaux_rma_run13.txt``. Release 1.0 is commit
+``f8bad5a``.

@@ -35,6 +35,8 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 13   meaux_rma     trial      balance stage    +2.8    0          +11.4   --        0      --
 13   rma_port      f01262b    sign-off         +40.3   0          +4.4    0         0      6,221
 13   meaux_rma     f01262b    sign-off         +7.4    0          +1.4    1         0      12,427
+13   rma_port      f01262b    release          +40.3   0          +4.4    0         0      6,221
+13   meaux_rma     f8bad5a    release          +7.4    0          +1.4    1         0      12,427
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -70,4 +72,5 @@ hold 1.28 ps short at 25 crossing registers of partitions 2 and 3.
 Runs 13 (``runs/13_clock_balance.rst``): the trial is the partition clock
 balance stage on run 12's ECO database, in the flow's own reports. The
 sign-off rows come from ``make signoff`` in a clean clone of ``f01262b``,
-whose every own check passed, flat timing at FF included.
+whose every own check passed, flat timing at FF included; the release rows
+are ``signoff run --release`` on the same layouts.

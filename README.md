@@ -10,19 +10,23 @@ hardened port partition, `rma_port`.
 
 ![Top level after routing (run 13 layout): SRAM columns upper left, crossbar band and strip, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
 
-**Signed off; release 1.0 not yet recorded.** Run 13 (commit `f01262b`, a clean clone,
+**Signed off, release 1.0.** Run 13 (commit `f01262b`, a clean clone,
 `make signoff SIGNOFF_FLAGS="--record -j 14" THREADS=8`): the partition
 passes its whole sign-off (SIGNOFF PASS, 27 checks), the top passes its
 whole sign-off (SIGNOFF PASS, 29 checks), and every own check of
 `make signoff` passes, flat timing in both modes at SS and FF included.
-Release 1.0 is to be the layouts of `f01262b`; `signoff run --release`
-has not yet been run on them. The RTL is frozen at commit
+Release 1.0 is commit `f8bad5a`, whose design files are those of
+`f01262b`: `signoff run --release` on run 13's layouts gave SIGNOFF PASS at
+both levels (partition 28 checks, top 30, the record check included), with
+nothing open (`runs/13_clock_balance.rst`). The RTL is frozen at commit
 `222f98b`.
 
 The figures below come from run 13 unless the run column says otherwise.
 Its floorplan, placement, tree, routing and ECO are run 12's, database for
 database, and it adds a stage that balances each partition's two clocks
 after the ECO. The commits after `f01262b` hold documents and records only.
+The hand-off views (`make handoff`) were built and checked on the same
+layouts in the same clone.
 
 ## RTL freeze
 
@@ -69,9 +73,6 @@ record in `runs/` or the check that made the figure.
 Nothing stands in `signoff/pending`: both levels sign off without an open
 item. What remains is listed below.
 
-- **Release 1.0.** Sign-off writes a release only in a run of its own,
-  after the recorded run. `signoff run --release` has not yet been run on
-  run 13's layouts.
 - **Hold margin of `scan_en` at the source.** The hand-off check times every
   port budget from the clock's source as well. Counted so, `scan_en` in the
   shift mode misses hold into `u_port0` by 4.47 ps at FF in flat timing
