@@ -168,10 +168,12 @@ was not looked into; with the constraints' budgets flat timing meets it.
 Not checked
 -----------
 
-* The stage's script names the load's side of the split net as the new
-  net; the net that ``insert_buffer`` creates on the driver's side took the
-  trunk's routing rule from the net it was split from and is not marked
-  dont_touch. No later stage touches it, and the DEF shows the rule.
+* At ``f01262b`` the stage's script took the load's side of the split net
+  for the new net, so the net that ``insert_buffer`` creates on the
+  driver's side got the trunk's rule only by copy and no dont_touch. A later
+  commit marks both sides around the buffer; rerun on this run's ECO
+  database, the stage and the finish stage gave the same final DEF, apart
+  from its header lines, and the same slacks.
 * The stage measures the gaps at FF alone; the SS gaps of this run come
   from the clock report.
 

@@ -2,12 +2,7 @@
 # balance.tcl : partition clock balance on the routed database
 # ---------------------------------------------------------------------------
 
-# For a level with flow/LEVEL/balance.tcl, between the ECO and the finish
-# stage. Each partition's gap is the mean arrival of one clock at its pin
-# less that of the other, at one scene. Where a partition's gap exceeds the
-# least one by more than the tolerance, the earlier clock's pin gets one
-# delay buffer behind its driver in each round, and the changed nets are
-# routed again and extracted before the next measure.
+# Levels with a flow/LEVEL/balance.tcl run it between the ECO and finish.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 foreach file [lsort [glob $flow_dir/lib/*.tcl]] {
@@ -105,18 +100,18 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set buffer [insert_buffer -buffer_cell $balance_cell -net [$net getName] \
                   -location [list [to_microns $x] [to_microns $y]] \
                   -buffer_name $prefix -net_name ${prefix}_net]
-    set_dont_touch $sta_net
     set_dont_touch $sta_driver
-    set new_net [[$iterm getNet] getName]
     set_dont_touch $buffer
-    set_dont_touch [get_nets $new_net]
-    if {[info exists balance_ndr]} {
-      assign_ndr -ndr $balance_ndr -net $new_net
-    }
-    # The driver's wire still runs to the partition pin: both nets are
-    # routed anew.
-    foreach changed [list $net [$iterm getNet]] {
-      set wire [$changed getWire]
+
+    # The buffer splits the net: the driver's side is new, and the pin's
+    # side keeps the name and the old wire. Both are routed anew.
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    foreach split_net [list [pin_net $db_buffer A] [pin_net $db_buffer Y]] {
+      set_dont_touch [get_nets [$split_net getName]]
+      if {[info exists balance_ndr]} {
+        assign_ndr -ndr $balance_ndr -net [$split_net getName]
+      }
+      set wire [$split_net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }

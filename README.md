@@ -79,12 +79,6 @@ item. What remains is listed below.
   (run 13), where run 11 kept 94.2 ps; with the constraints' budgets, from
   the mean clock arrival, flat timing meets it. It is a row that the
   comparison shows and does not judge (`doc/integration.rst`, section 8.2).
-- **The balance stage's names.** The stage's buffer goes in behind the
-  trunk's last stage on a net that `insert_buffer` creates on the driver's
-  side, while the stage's script marks the load's side, which keeps its
-  name, as the new net. The driver's net took the trunk's routing rule from
-  the net it was split from (run 13's DEF shows it) and is not marked
-  dont_touch; no later stage changes it.
 - **Surviving mutants.** Sign-off's mutants check passes at both levels,
   and the bench has no test yet that catches these survivors of run 13. In
   the partition: `rma_ingress.sv:178` (bit 2 of the credit sum stuck at 1
