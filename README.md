@@ -24,7 +24,10 @@ nothing open (`runs/13_clock_balance.rst`). The RTL is frozen at commit
 The figures below come from run 13 unless the run column says otherwise.
 Its floorplan, placement, tree, routing and ECO are run 12's, database for
 database, and it adds a stage that balances each partition's two clocks
-after the ECO. The commits after `f01262b` hold documents and records only.
+after the ECO. The commits after `f01262b` hold documents and records, and
+one edit of that stage (`7ec7712`, the marking of the nets around its
+buffer) that gave the same final DEF and slacks when rerun on run 13's ECO
+database; the layouts were not rebuilt at it.
 The hand-off views (`make handoff`) were built and checked on the same
 layouts in the same clone.
 
