@@ -19,6 +19,16 @@ RTL_TOP      := $(RTL_COMMON) $(sort $(wildcard rtl/rma_bank*.sv)) rtl/rma_sram_
 .PHONY: all rtl synth place route views signoff model bench check clean
 all: views
 
+# Release base
+# Release 1.1 keeps release 1.0's layouts: the partition as released, and
+# the top with a functional ECO on its routed database (flow/release.mk).
+# BASE_COMMIT= builds both levels from this checkout instead.
+BASE_COMMIT    ?= f8bad5a
+CHANGED_LEVELS := $(if $(BASE_COMMIT),meaux_rma)
+BASE_DIR       := $(BUILD)/base
+BASE_BUILD     := $(BASE_DIR)/build
+CHANGE_DIR     := $(BUILD)/meaux_rma/change
+
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so that a
 # stage reruns on a change of content and not on a change of date.
@@ -30,6 +40,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/release.mk
 include flow/handoff.mk
 include tests/own_checks.mk
 include tests/layout_checks.mk
@@ -53,7 +64,8 @@ SIGNOFF_FLAGS ?=
 # make signoff builds both levels to GDS, runs the sign-off of the partition
 # and then of the top, and then the own checks. Every step runs to its end,
 # and the target fails if any step failed.
-SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma four-state scan-shift floorplan-check \
+SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma $(if $(BASE_COMMIT),release-base-check release-base-check-fault \
+                 change-report equivalence-change) four-state scan-shift floorplan-check \
                  floorplan-check-fault utilization-check utilization-check-fault clock-report \
                  clock-report-fault layout-checks unit-bank unit-bank-fault
 
@@ -84,7 +96,7 @@ CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "PASS $$step"; \
+	  if $(MAKE) --no-print-directory $$step BASE_COMMIT=; then pass=$$((pass + 1)); echo "PASS $$step"; \
 	  else fail=$$((fail + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0

@@ -2,7 +2,8 @@
 # balance.tcl : partition clock balance on the routed database
 # ---------------------------------------------------------------------------
 
-# Levels with a flow/LEVEL/balance.tcl run it between the ECO and finish.
+# Levels with a flow/LEVEL/balance.tcl run it between the ECO and finish,
+# and again after a functional change (make passes the stage before).
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 foreach file [lsort [glob $flow_dir/lib/*.tcl]] {
@@ -13,7 +14,7 @@ source $flow_dir/$design/balance.tcl
 set report_dir $build_dir/balance
 file mkdir $report_dir
 
-open_stage 5_eco $timing_corners
+open_stage $::env(BALANCE_FROM) $timing_corners
 set_thread_count $threads
 set_routing
 extract_for_timing $report_dir/eco.spef
@@ -153,4 +154,4 @@ if {$left > 0} {
 }
 
 report_corner_slacks $report_dir/slacks_after.rpt $timing_corners
-save_stage 5_balance
+save_stage $::env(BALANCE_TO)
