@@ -33,6 +33,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/own_checks.mk
 include tests/layout_checks.mk
+include tests/fence_case.mk
 include tests/unit/unit.mk
 
 # Protocol models, outside CI
