@@ -95,12 +95,14 @@ item. What remains is listed below.
   control `rma_issue.sv:162` (`idle` stuck at 1). The lists stand in
   `build/signoff/<level>/mutants/mutants.csv`.
 - **Fences in the final database.** The finish stage writes the final
-  database without fences. On run 12's first layout, sign-off's legality
-  check counted all 49 cells of the clock generator's fence outside it,
-  although each lies inside the fence's box and the flow's own
-  check_placement passed; sign-off's placement tool passed copies of the DEF
-  without that fence or without the port band's rows. The cells stay where
-  the fence put them.
+  database without fences, and the cells stay where the fences put them.
+  With the fences kept, sign-off's legality check counts all 49 cells of
+  the clock generator's region outside it, although each lies inside its
+  box. Run 14 (`runs/14_fence_case.rst`, `make fence-case`) found the DEF's
+  regions and groups right and the check wrong: it misplaces a region by
+  one row for every row height below it that has no row, and the top has
+  389 such heights under the partitions. A 26-cell case shows it with two
+  rows taken out under the region.
 - **Electrical rounds.** On run 12's layout the ECO's rounds took 454 slew
   and load faults to one or two, then moved between one and five for the
   last ten rounds, as buffers placed halfway on nets that go round the SRAMs
