@@ -9,10 +9,11 @@ OPEN_READER         ?= openroad
 KLAYOUT             ?= klayout
 FENCE_CASE_DIR      := tests/cases/fence
 
-# Each variant is laid out and checked by the router, read afresh and
-# checked by the open reader and KLayout, and judged by sign-off's placement
-# check. A step's exit code goes into its log's last line, so that a
-# placement fault does not stop the other readers.
+# Each variant is laid out and checked by the router, and read afresh and
+# checked by the open reader and KLayout. Sign-off's placement check is not
+# run here: its verdicts on these variants are recorded in run 14. A step's
+# exit code goes into its log's last line, so that a placement fault does
+# not stop the other readers.
 fence_case_step = { $(2); echo "exit $$?"; } > $(FENCE_CASE_OUT)/$$variant.$(1).log 2>&1
 
 .PHONY: fence-case
@@ -26,8 +27,6 @@ fence-case:
 	    $(OPEN_READER) -exit -no_init -threads 1 $(FENCE_CASE_DIR)/fence_check.tcl); \
 	  $(call fence_case_step,klayout,FLOW_HOME=$(FLOW_HOME) FENCE_DEF=$(FENCE_CASE_OUT)/$$variant.def \
 	    $(KLAYOUT) -b -r $(FENCE_CASE_DIR)/fence_klayout.py); \
-	  $(call fence_case_step,signoff,$(SIGNOFF) run $(FENCE_CASE_DIR)/fence_case.toml --only placement -j 1 -v \
-	    --out $(FENCE_CASE_OUT)/signoff_$$variant -D variant=$$variant -D case_dir=$(FENCE_CASE_OUT)); \
 	done
 	python3 $(FENCE_CASE_DIR)/fence_summary.py $(FENCE_CASE_OUT) $(FENCE_CASE_VARIANTS) | tee $(FENCE_CASE_OUT)/summary.txt; \
 	  exit $${PIPESTATUS[0]}

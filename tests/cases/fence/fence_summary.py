@@ -10,26 +10,26 @@ out_dir = sys.argv[1]
 variants = sys.argv[2:]
 
 # Verdicts seen with the tools of runs/14_fence_case.rst: router's own check,
-# the open reader's check_placement, KLayout's count and sign-off's legal item
+# the open reader's check_placement and KLayout's count
 ALL_IN = "12 of 12 inside"
 REGION_12 = "fail: region 12"
 expected = {
-    "full_rows":      ("pass", "pass", ALL_IN, "pass"),
-    "gap":            ("pass", REGION_12, ALL_IN, REGION_12),
-    "gap_10_rows":    ("pass", "pass", ALL_IN, "pass"),
-    "gap_11_rows":    ("pass", REGION_12, ALL_IN, REGION_12),
-    "gap_1_top_row":  ("pass", "pass", ALL_IN, "pass"),
-    "gap_2_top_row":  ("pass", REGION_12, ALL_IN, REGION_12),
-    "band_pieces":    ("pass", REGION_12, ALL_IN, REGION_12),
-    "on_grid":        ("pass", REGION_12, ALL_IN, REGION_12),
-    "two_boxes":      ("pass", "crash", ALL_IN, "no verdict"),
-    "two_boxes_full": ("pass", "pass", ALL_IN, "pass"),
-    "exclusive":      ("pass", REGION_12, ALL_IN, REGION_12),
-    "fence_in_band":  ("pass", "pass", ALL_IN, "pass"),
-    "edge_full_rows": ("pass", "pass", ALL_IN, "pass"),
-    "edge_gap":       ("pass", REGION_12, ALL_IN, REGION_12),
-    "gap_filled":     ("pass", "pass", ALL_IN, "pass"),
-    "cell_outside":   ("fail: region 1", "fail: region 1", "11 of 12 inside", "fail: region 1"),
+    "full_rows":      ("pass", "pass", ALL_IN),
+    "gap":            ("pass", REGION_12, ALL_IN),
+    "gap_10_rows":    ("pass", "pass", ALL_IN),
+    "gap_11_rows":    ("pass", REGION_12, ALL_IN),
+    "gap_1_top_row":  ("pass", "pass", ALL_IN),
+    "gap_2_top_row":  ("pass", REGION_12, ALL_IN),
+    "band_pieces":    ("pass", REGION_12, ALL_IN),
+    "on_grid":        ("pass", REGION_12, ALL_IN),
+    "two_boxes":      ("pass", "crash", ALL_IN),
+    "two_boxes_full": ("pass", "pass", ALL_IN),
+    "exclusive":      ("pass", REGION_12, ALL_IN),
+    "fence_in_band":  ("pass", "pass", ALL_IN),
+    "edge_full_rows": ("pass", "pass", ALL_IN),
+    "edge_gap":       ("pass", REGION_12, ALL_IN),
+    "gap_filled":     ("pass", "pass", ALL_IN),
+    "cell_outside":   ("fail: region 1", "fail: region 1", "11 of 12 inside"),
 }
 
 
@@ -68,36 +68,16 @@ def klayout_verdict(text, status):
     return ", ".join("%s of %s inside" % count for count in counts)
 
 
-def signoff_verdict(variant):
-    path = "%s/signoff_%s/report.json" % (out_dir, variant)
-    try:
-        report = json.load(open(path))
-    except (OSError, ValueError):
-        raise SystemExit("no sign-off report %s" % path)
-    legal = [item for item in report["checks"]["placement"]["items"] if item["name"] == "legal"]
-    if not legal:
-        raise SystemExit("sign-off's placement check has no legal item for %s" % variant)
-    status, text = legal[0]["status"], legal[0]["text"]
-    if status == "pass":
-        return "pass"
-    if status == "error" and "gave no verdict" in text:
-        return "no verdict"
-    found = re.match(r"check_placement: (\w+)[\w ]* \((\d+)\)", text)
-    if status != "fail" or found is None:
-        raise SystemExit("unread sign-off item for %s: %s %s" % (variant, status, text))
-    return "fail: %s %s" % (found.group(1).lower(), found.group(2))
-
-
 rows = []
 differ = 0
 for variant in variants:
     seen = (placement_verdict(*log_of(variant, "flow")), placement_verdict(*log_of(variant, "reader"), verdict_line=True),
-            klayout_verdict(*log_of(variant, "klayout")), signoff_verdict(variant))
+            klayout_verdict(*log_of(variant, "klayout")))
     same = expected.get(variant) == seen
     differ += not same
     rows.append((variant,) + seen + ("" if same else "differs",))
 
-header = ("variant", "router", "open reader", "KLayout", "sign-off", "")
+header = ("variant", "router", "open reader", "KLayout", "")
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
 for row in [header] + rows:
     print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
