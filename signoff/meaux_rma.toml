@@ -18,8 +18,7 @@ gds   = "build/meaux_rma/6_final.gds"
 [frozen]
 start  = "build/base/build/meaux_rma/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the ECO adds cells in free sites and moves no placed cell; fill is placed again around the new cells"
+reason = "the ECO adds cells in free sites and moves no placed cell"
 
 # Modes
 [[mode]]
