@@ -74,6 +74,26 @@ flat-timing-fault:
 	  || { echo "no FAIL verdict"; exit 1; }; \
 	echo "caught: late data into $$endpoint, clean setup slack $$(sed -n 2p $(TIMING_FAULT_DIR)/expected) ps"
 
+# scan_en paths in shift
+# A report and no check: the hold of scan_en into each partition and from
+# every group of inputs, with the port budgets counted from the clock's
+# source and from the mean clock arrival. The top's sign-off times the
+# partitions only through views without scan_en.
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	$(call layouts_present,$(FLAT_INPUTS))
+	@mkdir -p $(LAYOUT_CHECKS)
+	@for corner in $(TIMING_CORNERS); do \
+	  for budgets in source mean; do \
+	    name=scan_enable_paths_$${budgets}_$${corner}; \
+	    rm -f $(LAYOUT_CHECKS)/$${name}.rpt; \
+	    $(call flat_env,shift,$${corner}) TIMING_BUDGETS=$${budgets} TIMING_REPORT=$(LAYOUT_CHECKS)/$${name}.rpt \
+	      $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_CHECK_THREADS) -log $(LAYOUT_CHECKS)/$${name}.log \
+	      tests/scan_enable_paths.tcl > /dev/null 2>&1 || { tail -5 $(LAYOUT_CHECKS)/$${name}.log; exit 1; }; \
+	    echo "$(LAYOUT_CHECKS)/$${name}.rpt"; \
+	  done; \
+	done
+
 # ---------------------------------------------------------------------------
 # SLVT share
 # ---------------------------------------------------------------------------
