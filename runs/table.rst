@@ -37,6 +37,7 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 13   meaux_rma     f01262b    sign-off         +7.4    0          +1.4    1         0      12,427
 13   rma_port      f01262b    release          +40.3   0          +4.4    0         0      6,221
 13   meaux_rma     f8bad5a    release          +7.4    0          +1.4    1         0      12,427
+14   meaux_rma     03e2ca5    routing          +2.4    0          +10.9   2         0      --
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -74,3 +75,8 @@ balance stage on run 12's ECO database, in the flow's own reports. The
 sign-off rows come from ``make signoff`` in a clean clone of ``f01262b``,
 whose every own check passed, flat timing at FF included; the release rows
 are ``signoff run --release`` on the same layouts.
+
+Run 14 (``runs/14_scan_enable_hold.rst``) rebuilt run 11's top from
+``03e2ca5`` with four threads on run 12's partition layout, to trace the
+hold of ``scan_en`` counted from the clock's source; its figures are the
+flow's own reports, and no release layout changed.
