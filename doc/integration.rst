@@ -969,9 +969,11 @@ Reset inputs  ``rst_core_n``,     both   views optimistic in setup   The partiti
                                                                      that delay out.
 Scan enable   ``scan_en``         shift  timed only in flat, with    The partition's models are written from its
                                          at least 4,102.4 ps of      functional constraints, which hold ``scan_en``
-                                         setup slack and -4.47 ps    low by case analysis, so they carry no check on
-                                         of hold slack (FF,          ``scan_en``.
-                                         ``u_port0``), 8 rows
+                                         setup slack at SS. Hold     low by case analysis, so they carry no check on
+                                         into ``u_port0`` at FF is   ``scan_en``.
+                                         -4.47 ps from the source
+                                         and +220.8 ps from the
+                                         mean arrival, 8 rows
 ============  ==================  =====  ==========================  ===============================================
 
 The check does not bound either effect. For the reset inputs, and for
@@ -979,6 +981,24 @@ The check does not bound either effect. For the reset inputs, and for
 timing is. In this comparison flat timing met the reset inputs. The top's own timing models are written from
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
+
+The hold figure of ``scan_en`` counts the budget from the clock's source, as
+every row of this comparison does. It times a ``scan_en`` that changes at the
+block's pin as the ``clk_core`` edge enters the ``clk_core`` pin, which the
+block's clock delivery cannot present. The block's registers take that edge
+behind the block's own tree, 210 to 270 ps later at FF in shift (section
+2.3), and the shift constraints count ``scan_en`` from the register at the
+mean arrival, where section 2.4 places the NIC's driver. Counted from the
+source, every ``clk_core`` input misses hold at the top's own registers by
+far more than at ``u_port0``, ``scan_en`` itself by 184.8 ps at FF, so a
+tester or NIC driver timed that way would fail the block whatever
+``u_port0`` did, and ``u_port0`` needs no repair. With the constraints'
+budget, flat timing gives ``scan_en`` 220.8 ps of hold into ``u_port0`` and
+40.5 ps at the top's own scan flops in shift at FF. Counted from the edge at
+the ``clk_core`` pin, ``scan_en`` must change no earlier than 184.8 ps after
+it at FF and 240.2 ps after it at SS. These figures come from run 14 on the
+run-13 layouts. That run also traces the change from run 11's 94.2 ps into
+``u_port0`` to the top's ``scan_en`` tree (``runs/14_scan_enable_hold.rst``).
 
 ``make handoff`` and ``make handoff-check`` passed on the run-13 layouts,
 with 0 of 444 judged rows failing, 56 rows not judged and every pin of both
@@ -998,12 +1018,7 @@ shift   FF      -0.67 to 2.43   -2.66 to 0.33   109
 
 The largest optimism in setup is on the ``xreq_last`` output of ``u_port0``
 (2.43 ps at FF), and in hold on its ``xreq_valid`` output (1.27 ps at SS).
-The hold figure of ``scan_en`` in the table above counts the pin's budget
-from the clock's source, as every row of this comparison does. With the
-budget from the mean clock arrival, which the constraints give, flat timing
-meets it in shift at FF (section 8.1). A tester that changed ``scan_en``
-right at the clock's source edge would miss hold into ``u_port0`` by 4.47 ps
-at FF. ``make handoff-check-fault`` must see each check fail on a bad input.
+``make handoff-check-fault`` must see each check fail on a bad input.
 Among its cases, a crossbar input given the setup optimism of the reset
 inputs, ``scan_en`` timed only in flat in the functional mode, a reset input
 timed in hold on the views alone and a declared pin missing from the figures

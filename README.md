@@ -76,12 +76,16 @@ record in `runs/` or the check that made the figure.
 Nothing stands in `signoff/pending`: both levels sign off without an open
 item. What remains is listed below.
 
-- **Hold margin of `scan_en` at the source.** The hand-off check times every
-  port budget from the clock's source as well. Counted so, `scan_en` in the
+- **Hold of `scan_en` at the source.** The hand-off check times every port
+  budget from the clock's source as well. Counted so, `scan_en` in the
   shift mode misses hold into `u_port0` by 4.47 ps at FF in flat timing
-  (run 13), where run 11 kept 94.2 ps; with the constraints' budgets, from
-  the mean clock arrival, flat timing meets it. It is a row that the
-  comparison shows and does not judge (`doc/integration.rst`, section 8.2).
+  (run 13), where run 11 kept 94.2 ps. Run 14 traced the change to the top's
+  `scan_en` buffer tree, which since run 12 feeds `u_port0` through a branch
+  of its own, and found that the case cannot arise: counted from the source,
+  every `clk_core` input misses hold at the top's own registers by far more
+  (`scan_en` by 184.8 ps), and with the constraints' budgets flat timing
+  meets `scan_en` everywhere (+220.8 ps into `u_port0`). No ECO is needed
+  (`runs/14_scan_enable_hold.rst`, `doc/integration.rst` section 8.2).
 - **Surviving mutants.** Sign-off's mutants check passes at both levels,
   and the bench has no test yet that catches these survivors of run 13. In
   the partition: `rma_ingress.sv:178` (bit 2 of the credit sum stuck at 1
