@@ -29,7 +29,8 @@ $(BASE_DIR)/source/Makefile: $(BUILD)/stamps/base_commit.txt
 BASE_FILES_rma_port  := 2_floorplan.odb 3_place.odb 3_place.def 3_place.v 6_final.odb \
                         6_final.def 6_final.v 6_final_timing.v 6_final.spef 6_final.gds \
                         abstract/rma_port.lef abstract/rma_port_SS.lib \
-                        views/rma_port.lef views/rma_port_SS.lib views/rma_port_TT.lib views/rma_port_FF.lib
+                        views/rma_port.lef views/rma_port_SS.lib views/rma_port_TT.lib views/rma_port_FF.lib \
+                        views/sdc/rma_port.func.sdc views/sdc/rma_port.common.sdc
 BASE_FILES_meaux_rma := 2_floorplan.odb 2_floorplan.def 3_place.odb 3_place.def 3_place.v 4_cts.odb \
                         5_route.odb 5_eco.odb 5_balance.odb 5_balance.def 5_balance.v \
                         6_final.odb 6_final.def 6_final.v 6_final_timing.v 6_final.spef 6_final.gds
@@ -48,6 +49,9 @@ $(BASE_DIR)/meaux_rma.sha: $(BASE_DIR)/rma_port.sha FORCE
 $(addprefix $(BUILD)/rma_port/,$(BASE_FILES_rma_port)): $(BUILD)/rma_port/%: $(BASE_DIR)/rma_port.sha
 	@mkdir -p $(@D)
 	cp $(BASE_BUILD)/rma_port/$* $@
+
+# The views' constraints read their common part.
+$(VIEW_SDC): $(PARTITION_VIEWS)/sdc/rma_port.common.sdc
 
 # The top's stages up to its routed database are the base's.
 BASE_STAGES_meaux_rma := $(filter-out 6_final%,$(BASE_FILES_meaux_rma))
