@@ -87,7 +87,9 @@
       "+test=sweep",
       "+test=ring",
       "+test=directed",
-      "+test=scan"
+      "+test=scan",
+      "+test=phase_race",
+      "+test=reset_order"
     ]
   },
   "spec": "doc/interface.rst",
