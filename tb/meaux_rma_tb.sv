@@ -783,7 +783,7 @@ module meaux_rma_tb;
   // the pin alone that is the second edge, as the bench releases the pin
   // between edges.
   function automatic string level(input logic value);
-    return $sformatf("%b", value);
+    return SYNC_MODEL ? $sformatf("%b", value) : "-";
   endfunction
 
   task automatic watch_phases();
@@ -860,7 +860,8 @@ module meaux_rma_tb;
       if (phase_trace)
         $display("phase %s: %5d  %8s  %8s  %8s  %7s  %10s  %9s  %0d %0d", label, c,
                  level(sample[c][5]), level(sample[c][4]), level(sample[c][3]),
-                 level(sample[c][2]), level(port_phase), level(evt_phase), want_port, want_evt);
+                 level(sample[c][2]), $sformatf("%b", port_phase), $sformatf("%b", evt_phase),
+                 want_port, want_evt);
 
       // Section 3.3: low up to and in the first cycle after the reset ends,
       // then both high, then every second and every fourth cycle
