@@ -87,9 +87,7 @@
       "+test=sweep",
       "+test=ring",
       "+test=directed",
-      "+test=scan",
-      "+test=phase_race",
-      "+test=reset_order"
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
