@@ -713,199 +713,19 @@ module meaux_rma_tb;
   // Phase outputs after a core reset
   // =========================================================================
 
-  // A release of rst_core_n near a clk_core edge can let the top's
-  // synchronizer and the clock generator's resolve one cycle apart. The
-  // model below makes one of them late by holding its first stage low at the
-  // edge where it would rise. On the RTL the stage is a variable, which keeps
-  // the forced value until its next assignment, so the hold covers one edge.
-  // On a netlist the hold acts on the cell's output, which the cell itself
-  // does not see, so it covers the next edge too, where the second stage
-  // samples it. RMA_SYNC_MODEL compiles the model and the probes in, and
-  // RMA_NETLIST selects the names of a netlist with its cells kept.
-`ifdef RMA_SYNC_MODEL
-  localparam bit SYNC_MODEL = 1;
-`ifdef RMA_NETLIST
-  `define RMA_CORE_SYNC  (~dut.\u_reset_sync.rst_sync_n$_DFF_PN0_ .QN)
-  `define RMA_GEN_SYNC   (~dut.\u_clock_gen.u_reset_sync.rst_sync_n$_DFF_PN0_ .QN)
-  `define RMA_CORE_STAGE dut.\u_reset_sync.stage$_DFF_PN0_ .QN
-  `define RMA_GEN_STAGE  dut.\u_clock_gen.u_reset_sync.stage$_DFF_PN0_ .QN
-  `define RMA_STAGE_LOW  1'b1
-  `define RMA_CLK_EVT    dut.\u_clock_gen.u_evt_mux.u_cell .Y
-  localparam int STAGE_HOLD_EDGES = 2;
-`else
-  `define RMA_CORE_SYNC  dut.u_reset_sync.rst_sync_n
-  `define RMA_GEN_SYNC   dut.u_clock_gen.u_reset_sync.rst_sync_n
-  `define RMA_CORE_STAGE dut.u_reset_sync.stage
-  `define RMA_GEN_STAGE  dut.u_clock_gen.u_reset_sync.stage
-  `define RMA_STAGE_LOW  1'b0
-  `define RMA_CLK_EVT    dut.u_clock_gen.u_evt_mux.u_cell.Y
-  localparam int STAGE_HOLD_EDGES = 1;
-`endif
-  `define RMA_CLK_PORT   dut.u_port0.clk_port
-`else
-  localparam bit SYNC_MODEL = 0;
-  `define RMA_CORE_SYNC  1'bx
-  `define RMA_GEN_SYNC   1'bx
-  `define RMA_CLK_PORT   1'bx
-  `define RMA_CLK_EVT    1'bx
-`endif
-
+  // The exact phase check of phase_race and reset_order reads the design's
+  // synchronizers and divided clocks, so it runs from a second top,
+  // tests/reset_race_probe.sv. That module reads the settings below and
+  // counts each core release that it judged in phase_checks.
   localparam int SYNC_TOGETHER  = 0;
   localparam int SYNC_CORE_LATE = 1;
   localparam int SYNC_GEN_LATE  = 2;
-  localparam int PHASE_CYCLES   = 20;
 
   bit    phase_exact_on = 0;
   bit    phase_trace    = 0;
   int    sync_late      = SYNC_TOGETHER;
   string phase_label    = "";
   int    phase_checks   = 0;
-
-  // Late synchronizer
-`ifdef RMA_SYNC_MODEL
-  always @(posedge rst_core_n) begin
-    case (sync_late)
-      SYNC_CORE_LATE: force `RMA_CORE_STAGE = `RMA_STAGE_LOW;
-      SYNC_GEN_LATE:  force `RMA_GEN_STAGE = `RMA_STAGE_LOW;
-      default: ;
-    endcase
-    if (sync_late != SYNC_TOGETHER) begin
-      repeat (STAGE_HOLD_EDGES) @(posedge clk_core);
-      @(negedge clk_core);
-      release `RMA_CORE_STAGE;
-      release `RMA_GEN_STAGE;
-    end
-  end
-`endif
-
-  // Cycle c runs from the c-th clk_core edge after the pin rose to the next.
-  // The reset ends at the edge where the later synchronizer releases. From
-  // the pin alone that is the second edge, as the bench releases the pin
-  // between edges.
-  function automatic string level(input logic value);
-    return SYNC_MODEL ? $sformatf("%b", value) : "-";
-  endfunction
-
-  task automatic watch_phases();
-    logic [5:0] sample [PHASE_CYCLES + 2];
-    logic       port_phase;
-    logic       evt_phase;
-    int         late;
-    int         core_release;
-    int         gen_release;
-    int         core_expected;
-    int         gen_expected;
-    int         reset_end;
-    int         offset;
-    bit         want_port;
-    bit         want_evt;
-    bit         port_rise;
-    bit         evt_rise;
-    int         sequence_wrong;
-    int         divided_wrong;
-    int         edges_wrong;
-    int         first_sequence;
-    int         first_divided;
-    int         first_edges;
-    string      label;
-
-    label = phase_label;
-    late  = sync_late;
-    for (int c = 1; c <= PHASE_CYCLES + 1; c++) begin
-      @(negedge clk_core);
-      if (rst_core_n !== 1'b1 || core_high_edges != c) begin
-        fail($sformatf("%s: core reset again after %0d cycles, before the phase check ended",
-                       label, c));
-        phase_checks++;
-        return;
-      end
-      sample[c] = {`RMA_CORE_SYNC, `RMA_GEN_SYNC, `RMA_CLK_PORT, `RMA_CLK_EVT, clk_port_phase,
-                   clk_evt_phase};
-    end
-
-    // Release edge of each synchronizer, and the end of the reset
-    core_release = 0;
-    gen_release  = 0;
-    for (int c = PHASE_CYCLES; c >= 1; c--) begin
-      if (sample[c][5] === 1'b1) core_release = c;
-      if (sample[c][4] === 1'b1) gen_release = c;
-    end
-    core_expected = late == SYNC_CORE_LATE ? 3 : 2;
-    gen_expected  = late == SYNC_GEN_LATE ? 3 : 2;
-    if (SYNC_MODEL) begin
-      if (core_release != core_expected || gen_release != gen_expected)
-        fail($sformatf("%s: synchronizers released at edges %0d (top) and %0d (generator), the model sets %0d and %0d",
-                       label, core_release, gen_release, core_expected, gen_expected));
-      reset_end = core_release > gen_release ? core_release : gen_release;
-    end else begin
-      reset_end = 2;
-    end
-
-    if (phase_trace) begin
-      $display("phase %s: reset ends at edge %0d", label, reset_end);
-      $display("phase %s: cycle  top sync  gen sync  clk_port  clk_evt  port_phase  evt_phase  expected",
-               label);
-    end
-    sequence_wrong = 0;
-    divided_wrong  = 0;
-    edges_wrong    = 0;
-    for (int c = 1; c <= PHASE_CYCLES; c++) begin
-      port_phase = sample[c][1];
-      evt_phase  = sample[c][0];
-      offset     = c - reset_end - 1;
-      want_port  = offset >= 0 && offset % 2 == 0;
-      want_evt   = offset >= 0 && offset % 4 == 0;
-      port_rise  = sample[c][3] === 1'b0 && sample[c + 1][3] === 1'b1;
-      evt_rise   = sample[c][2] === 1'b0 && sample[c + 1][2] === 1'b1;
-      if (phase_trace)
-        $display("phase %s: %5d  %8s  %8s  %8s  %7s  %10s  %9s  %0d %0d", label, c,
-                 level(sample[c][5]), level(sample[c][4]), level(sample[c][3]),
-                 level(sample[c][2]), $sformatf("%b", port_phase), $sformatf("%b", evt_phase),
-                 want_port, want_evt);
-
-      // Section 3.3: low up to and in the first cycle after the reset ends,
-      // then both high, then every second and every fourth cycle
-      if (port_phase !== want_port || evt_phase !== want_evt) begin
-        if (sequence_wrong == 0)
-          first_sequence = c;
-        sequence_wrong++;
-      end
-
-      // Each phase high exactly in the cycles that end on its divided rising
-      // edge, and those edges where section 3.3 puts them
-      if (SYNC_MODEL && (port_phase !== port_rise || evt_phase !== evt_rise)) begin
-        if (divided_wrong == 0)
-          first_divided = c;
-        divided_wrong++;
-      end
-      if (SYNC_MODEL && (port_rise != want_port || evt_rise != want_evt)) begin
-        if (edges_wrong == 0)
-          first_edges = c;
-        edges_wrong++;
-      end
-    end
-
-    if (sequence_wrong > 0)
-      fail($sformatf("%s: phases differ from section 3.3 in %0d of %0d cycles, first in cycle %0d (%b %b, expected %0d %0d; the reset ends at edge %0d)",
-                     label, sequence_wrong, PHASE_CYCLES, first_sequence,
-                     sample[first_sequence][1], sample[first_sequence][0],
-                     first_sequence - reset_end - 1 >= 0 && (first_sequence - reset_end - 1) % 2 == 0,
-                     first_sequence - reset_end - 1 >= 0 && (first_sequence - reset_end - 1) % 4 == 0,
-                     reset_end));
-    if (divided_wrong > 0)
-      fail($sformatf("%s: phases differ from the divided clocks' rising edges in %0d of %0d cycles, first in cycle %0d",
-                     label, divided_wrong, PHASE_CYCLES, first_divided));
-    if (edges_wrong > 0)
-      fail($sformatf("%s: divided rising edges differ from section 3.3 in %0d of %0d cycles, first at the end of cycle %0d",
-                     label, edges_wrong, PHASE_CYCLES, first_edges));
-    phase_checks++;
-  endtask
-
-  always @(posedge rst_core_n)
-    if (phase_exact_on && monitors_on)
-      fork
-        watch_phases();
-      join_none
 
   // Record counts by ring edge, for snapshots read during traffic
   int record_history [64];
@@ -2743,9 +2563,8 @@ module meaux_rma_tb;
     phase_trace    = 1;
     phase_label    = "together";
     bring_up();
-    wait (phase_checks == 1);
-    if (!SYNC_MODEL) begin
-      fail("the synchronizer model is not compiled in (RMA_SYNC_MODEL), so neither late order ran");
+    if (phase_checks != 1) begin
+      fail("no phase check after bring-up, so the probe is not in this build and neither late order ran");
       return;
     end
 
@@ -2844,7 +2663,7 @@ module meaux_rma_tb;
     reset_in_order("port and event, core 1 cycle later, ring 240 cycles later", 1, 0, 0, 240);
     flush_all("reset order");
     if (phase_checks != 5)
-      fail($sformatf("the phases were checked after %0d of 5 core resets", phase_checks));
+      fail($sformatf("the probe checked the phases after %0d of 5 core resets", phase_checks));
   endtask
 
   // =========================================================================

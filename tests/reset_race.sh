@@ -1,13 +1,13 @@
 #!/bin/bash
 # ---------------------------------------------------------------------------
-# reset_race.sh : top testbench with the late-synchronizer model
+# reset_race.sh : top testbench with the late-synchronizer probe
 # ---------------------------------------------------------------------------
 
-# Runs tb/meaux_rma_tb.sv with RMA_SYNC_MODEL defined, on the RTL or on a
-# netlist of the top whose cells keep their instance names (synth: the
-# synthesized netlist, final: the routed one). The partitions are simulated
-# from their RTL, as the netlist holds them as black boxes. The remaining
-# arguments are plusargs, for example +test=phase_race.
+# Runs tb/meaux_rma_tb.sv with tests/reset_race_probe.sv as a second top, on
+# the RTL or on a netlist of the top whose cells keep their instance names
+# (synth: the synthesized netlist, final: the routed one). The partitions are
+# simulated from their RTL, as the netlist holds them as black boxes. The
+# remaining arguments are plusargs, for example +test=phase_race.
 #
 # SIMULATE is the simulator command, NETLIST_OPTIONS its netlist options.
 
@@ -60,7 +60,7 @@ grep -q 'mem\[addr_in\] <= wd_in;' "$build/fakeram_256x128.v" || fail "SRAM mode
 if [ -z "$netlist" ]; then
   echo rtl/rma_pkg.sv >> "$build/files.f"
   ls rtl/*.sv | grep -v '^rtl/rma_pkg.sv$' >> "$build/files.f"
-  defines="+define+RMA_SYNC_MODEL"
+  defines=""
 else
   # The kit models only the RVT cells, so the LVT and SLVT models are
   # renamed copies. Filler and tap cells have no ports and get empty modules.
@@ -80,11 +80,12 @@ else
   printf 'rtl/%s.sv\n' rma_ingress rma_source_table rma_issue rma_egress >> "$build/files.f"
   echo "$netlist" >> "$build/files.f"
   options=${NETLIST_OPTIONS:-}
-  defines="+define+RMA_SYNC_MODEL +define+RMA_NETLIST"
+  defines="+define+RMA_NETLIST"
   echo "reset race netlist: $netlist of $(date -r $netlist '+%F %T')"
 fi
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' \
   >> "$build/files.f" || fail "no bench files in design.json"
+echo tests/reset_race_probe.sv >> "$build/files.f"
 
 for file in $(sed 's/^-v //' "$build/files.f"); do
   [ -f "$file" ] || fail "missing $file"
