@@ -5,9 +5,10 @@
 
 # Runs tb/meaux_rma_tb.sv with tests/reset_race_probe.sv as a second top, on
 # the RTL or on a netlist of the top whose cells keep their instance names
-# (synth: the synthesized netlist, final: the routed one). The partitions are
-# simulated from their RTL, as the netlist holds them as black boxes. The
-# remaining arguments are plusargs, for example +test=phase_race.
+# (synth: the synthesized netlist, final: the routed one). RESET_RACE_NETLIST
+# names another netlist file for either level. The partitions are simulated
+# from their RTL, as the netlist holds them as black boxes. The remaining
+# arguments are plusargs, for example +test=phase_race.
 #
 # SIMULATE is the simulator command, NETLIST_OPTIONS its netlist options.
 
@@ -30,9 +31,10 @@ fail() {
 [ -n "$simulate" ] || fail "SIMULATE names no simulator command"
 command -v ${simulate%% *} > /dev/null || fail "simulator ${simulate%% *} not found"
 case "$level" in
-  rtl)   netlist="" ;;
-  synth) netlist=build/meaux_rma/synth/meaux_rma.v ;;
-  final) netlist=build/meaux_rma/6_final.v ;;
+  rtl)   netlist=""
+         [ -z "${RESET_RACE_NETLIST:-}" ] || fail "RESET_RACE_NETLIST names a netlist for the RTL level" ;;
+  synth) netlist=${RESET_RACE_NETLIST:-build/meaux_rma/synth/meaux_rma.v} ;;
+  final) netlist=${RESET_RACE_NETLIST:-build/meaux_rma/6_final.v} ;;
   *)     fail "the level is rtl, synth or final" ;;
 esac
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "missing $netlist"
@@ -81,7 +83,7 @@ else
   echo "$netlist" >> "$build/files.f"
   options=${NETLIST_OPTIONS:-}
   defines="+define+RMA_NETLIST"
-  echo "reset race netlist: $netlist of $(date -r $netlist '+%F %T')"
+  echo "reset race netlist: $netlist of $(date -r $netlist '+%F %T'), md5 $(md5sum < $netlist | cut -c1-12)"
 fi
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' \
   >> "$build/files.f" || fail "no bench files in design.json"
