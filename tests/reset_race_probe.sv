@@ -72,8 +72,8 @@ module reset_race_probe;
   endfunction
 
   // Cycle c runs from the c-th clk_core edge after the pin rose to the next,
-  // and is sampled in its middle. The reset ends at the edge where the later
-  // synchronizer releases.
+  // and is sampled in its middle. The phase outputs and the dividers leave
+  // reset at the edge where the clock generator's synchronizer releases.
   task automatic watch_phases();
     logic [5:0] sample [PHASE_CYCLES + 2];
     int         late;
@@ -121,10 +121,10 @@ module reset_race_probe;
     if (core_release != core_expected || gen_release != gen_expected)
       meaux_rma_tb.fail($sformatf("%s: synchronizers released at edges %0d (top) and %0d (generator), the model sets %0d and %0d",
                                   label, core_release, gen_release, core_expected, gen_expected));
-    reset_end = core_release > gen_release ? core_release : gen_release;
+    reset_end = gen_release;
 
     if (meaux_rma_tb.phase_trace) begin
-      $display("phase %s: reset ends at edge %0d", label, reset_end);
+      $display("phase %s: the generator's synchronizer releases at edge %0d", label, reset_end);
       $display("phase %s: cycle  top sync  gen sync  clk_port  clk_evt  port_phase  evt_phase  expected",
                label);
     end
@@ -166,7 +166,7 @@ module reset_race_probe;
     end
 
     if (sequence_wrong > 0)
-      meaux_rma_tb.fail($sformatf("%s: phases differ from section 3.3 in %0d of %0d cycles, first in cycle %0d (%b %b, expected %0d %0d; the reset ends at edge %0d)",
+      meaux_rma_tb.fail($sformatf("%s: phases differ from section 3.3 in %0d of %0d cycles, first in cycle %0d (%b %b, expected %0d %0d; the generator's synchronizer releases at edge %0d)",
                                   label, sequence_wrong, PHASE_CYCLES, first_sequence,
                                   sample[first_sequence][1], sample[first_sequence][0],
                                   first_sequence - reset_end - 1 >= 0
