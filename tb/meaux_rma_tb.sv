@@ -647,8 +647,10 @@ module meaux_rma_tb;
           end
         end else begin
           evt_position = (evt_position + 1) % 4;
-          if (clk_evt_phase !== (evt_position == 0))
+          if (clk_evt_phase !== (evt_position == 0)) begin
             fail("clk_evt_phase is not high in every fourth core cycle");
+            evt_started = 0;
+          end
         end
       end
 
@@ -706,6 +708,24 @@ module meaux_rma_tb;
 
   always @(negedge rst_port_n)
     port_assert_edges = 0;
+
+  // =========================================================================
+  // Phase outputs after a core reset
+  // =========================================================================
+
+  // The exact phase check of phase_race and reset_order reads the design's
+  // synchronizers and divided clocks, so it runs from a second top,
+  // tests/reset_race_probe.sv. That module reads the settings below and
+  // counts each core release that it judged in phase_checks.
+  localparam int SYNC_TOGETHER  = 0;
+  localparam int SYNC_CORE_LATE = 1;
+  localparam int SYNC_GEN_LATE  = 2;
+
+  bit    phase_exact_on = 0;
+  bit    phase_trace    = 0;
+  int    sync_late      = SYNC_TOGETHER;
+  string phase_label    = "";
+  int    phase_checks   = 0;
 
   // Record counts by ring edge, for snapshots read during traffic
   int record_history [64];
@@ -2536,6 +2556,116 @@ module meaux_rma_tb;
     end
   endtask
 
+  // The ordinary release, then each synchronizer one clk_core cycle late
+  task automatic test_phase_race();
+    watchdog_ns    = 60000;
+    phase_exact_on = 1;
+    phase_trace    = 1;
+    phase_label    = "together";
+    bring_up();
+    if (phase_checks != 1) begin
+      fail("no phase check after bring-up, so the probe is not in this build and neither late order ran");
+      return;
+    end
+
+    sync_late   = SYNC_CORE_LATE;
+    phase_label = "top late";
+    core_reset(12);
+    wait (phase_checks == 2);
+    wait_links(4000, "recovery with the top's synchronizer late");
+    sync_late   = SYNC_GEN_LATE;
+    phase_label = "generator late";
+    core_reset(12);
+    wait (phase_checks == 3);
+    wait_links(4000, "recovery with the generator's synchronizer late");
+    sync_late = SYNC_TOGETHER;
+
+    traffic_all(8);
+    wait_idle(8000, "traffic after the late releases");
+  endtask
+
+  // Every reset asserted while the unit is idle, then each released at the
+  // given clk_core cycle, counted from the first possible release
+  task automatic reset_in_order(input string name, input int core_at, input int port_at,
+                                input int evt_at, input int ring_at);
+    int errors_before;
+    wait_idle(8000, {"idle before the release order ", name});
+    errors_before = total_errors();
+    phase_label   = name;
+
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n = 0;
+    rst_port_n = 0;
+    rst_evt_n  = 0;
+    rst_ring_n = 0;
+    core_resets++;
+    for (int p = 0; p < 4; p++)
+      `ON_PARTNER(p, clear_queue())
+    model.core_reset_begin();
+    foreach (model.history[word])
+      model.resync(word, u_host.peek_word(word));
+    model.port_reset(down_count);
+    port_window      = '{1, 1, 1, 1};
+    records_accepted = 0;
+    host_base        = u_host.accepted;
+    u_ring.relaxed   = 1;
+    u_ring.drop_flight();
+    wait_cycles(20);
+
+    fork
+      begin
+        wait_cycles(core_at);
+        @(negedge clk_core);
+        rst_core_n = 1;
+      end
+      begin
+        wait_cycles(port_at);
+        @(negedge clk_core);
+        rst_port_n        = 1;
+        port_release_time = $realtime;
+      end
+      begin
+        wait_cycles(evt_at);
+        @(negedge clk_core);
+        rst_evt_n = 1;
+      end
+      begin
+        wait_cycles(ring_at);
+        @(negedge clk_ring);
+        rst_ring_n = 1;
+        repeat (3) @(posedge clk_ring);
+        u_ring.relaxed = 0;
+      end
+    join
+
+    // Traffic, completion records and a ring access after the release
+    wait_links(4000, {"links after the release order ", name});
+    traffic_all(8);
+    wait_idle(8000, {"traffic after the release order ", name});
+    ring_expect(0, 0, 0, 32'hFFFF_FFFF, 32'h4D52_0000, {"ring ID after the release order ", name});
+    if (total_errors() == errors_before)
+      $display("reset order %s: pass at core cycle %0d", name, core_cycle);
+    else
+      $display("reset order %s: FAIL, %0d errors, at core cycle %0d", name,
+               total_errors() - errors_before, core_cycle);
+  endtask
+
+  // Orders of release that bring-up does not use
+  task automatic test_reset_order();
+    watchdog_ns    = 100000;
+    phase_exact_on = 1;
+    gen_fresh      = 1;
+    bring_up();
+    reset_in_order("core first, port and event 12 cycles later", 0, 12, 12, 0);
+    reset_in_order("core first, event 6 cycles later, port 60", 0, 60, 6, 0);
+    reset_in_order("core first, port 6 cycles later, event 60", 0, 6, 60, 0);
+    reset_in_order("port and event, core 1 cycle later, ring 240 cycles later", 1, 0, 0, 240);
+    flush_all("reset order");
+    if (phase_checks != 5)
+      fail($sformatf("the probe checked the phases after %0d of 5 core resets", phase_checks));
+  endtask
+
   // =========================================================================
   // Run
   // =========================================================================
@@ -2554,16 +2684,18 @@ module meaux_rma_tb;
              ring_period);
 
     case (test_name)
-      "basic":    test_basic();
-      "workload": test_workload();
-      "random":   test_random();
-      "review":   test_review();
-      "resets":   test_resets();
-      "sweep":    test_sweep();
-      "ring":     test_ring();
-      "directed": test_directed();
-      "scan":     test_scan();
-      default:    fatal($sformatf("unknown test %s", test_name));
+      "basic":       test_basic();
+      "workload":    test_workload();
+      "random":      test_random();
+      "review":      test_review();
+      "resets":      test_resets();
+      "sweep":       test_sweep();
+      "ring":        test_ring();
+      "directed":    test_directed();
+      "scan":        test_scan();
+      "phase_race":  test_phase_race();
+      "reset_order": test_reset_order();
+      default:       fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run(1);
   end
