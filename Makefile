@@ -66,9 +66,10 @@ SIGNOFF_FLAGS ?=
 # and then of the top, and then the own checks. Every step runs to its end,
 # and the target fails if any step failed.
 SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma $(if $(BASE_COMMIT),release-base-check release-base-check-fault \
-                 change-report equivalence-change) four-state scan-shift floorplan-check \
+                 change-report equivalence-change equivalence-change-fault reset-race-fault) reset-race \
+                 four-state scan-shift floorplan-check \
                  floorplan-check-fault utilization-check utilization-check-fault clock-report \
-                 clock-report-fault layout-checks unit-bank unit-bank-fault
+                 clock-report-fault layout-checks unit-bank unit-bank-fault fence-case
 
 .PHONY: signoff-rma_port signoff-meaux_rma signoff-layouts
 signoff: signoff-layouts

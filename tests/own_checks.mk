@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# own_checks.mk : four-state and scan shift checks
+# own_checks.mk : four-state, scan shift and reset race checks
 # ---------------------------------------------------------------------------
 
 OWN_BUILD       = $(BUILD)/own
@@ -53,3 +53,30 @@ scan-shift-fault:
 	grep -q '^scan partition chain 5: BROKEN' $(OWN_BUILD)/scan_shift_fault.out
 	grep -q '1 of 8 chains broken' $(OWN_BUILD)/scan_shift_fault.out
 	@echo "caught: chain 5 cut"
+
+# ---------------------------------------------------------------------------
+# Reset race
+# ---------------------------------------------------------------------------
+
+# Phase outputs after core resets in which one synchronizer resolves a cycle
+# late, and the reset orders, on the RTL and both netlists of the top.
+RESET_RACE_LEVELS := rtl synth final
+RESET_RACE_TESTS  := phase_race reset_order
+
+.PHONY: reset-race reset-race-fault
+reset-race: $(BUILD)/meaux_rma/synth/meaux_rma.v $(BUILD)/meaux_rma/6_final.v
+	@for level in $(RESET_RACE_LEVELS); do \
+	  for test in $(RESET_RACE_TESTS); do \
+	    $(own_env) tests/reset_race.sh $$level +test=$$test || exit 1; \
+	  done; \
+	done
+
+# Release 1.0's netlists, whose phase registers leave reset by the other
+# synchronizer, must fail the race in both orders.
+reset-race-fault: $(BASE_BUILD)/meaux_rma/6_final.v
+	@mkdir -p $(OWN_BUILD)
+	! $(own_env) RESET_RACE_NETLIST=$(BASE_BUILD)/meaux_rma/6_final.v tests/reset_race.sh final +test=phase_race \
+	  > $(OWN_BUILD)/reset_race_fault.out 2>&1
+	grep -q 'top late: phases differ from the divided clocks' $(OWN_BUILD)/reset_race_fault.out
+	grep -q 'generator late: phases differ from the divided clocks' $(OWN_BUILD)/reset_race_fault.out
+	@echo "caught: release 1.0's phase registers, both orders"
