@@ -90,6 +90,7 @@ module meaux_rma (
   logic clk_evt;
   logic port_phase;
   logic evt_phase;
+  logic rst_phase_n;
 
   rma_reset_sync u_reset_sync (
     .clk        (clk_core),
@@ -105,7 +106,8 @@ module meaux_rma (
     .clk_port           (clk_port),
     .clk_evt            (clk_evt),
     .port_phase         (port_phase),
-    .evt_phase          (evt_phase)
+    .evt_phase          (evt_phase),
+    .rst_sync_n         (rst_phase_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -119,9 +121,11 @@ module meaux_rma (
   // The pin registers load one cycle ahead of the generator's phases. clk_port
   // rises every other cycle, and clk_evt rises with every second clk_port
   // rising edge. They clear at once on a core reset and are left out of the
-  // scan chains.
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  // scan chains. They leave reset by the clock generator's synchronizer, as
+  // the dividers do, because a second synchronizer of rst_core_n can resolve
+  // a cycle apart and put the pins out of step with the divided clocks.
+  always_ff @(posedge clk_core or negedge rst_phase_n) begin
+    if (!rst_phase_n) begin
       port_phase_pin <= 1'b0;
       evt_phase_pin <= 1'b0;
     end else begin
@@ -131,7 +135,7 @@ module meaux_rma (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_sync_n) begin
+    if (!rst_phase_n) begin
       evt_phase_last <= 1'b0;
     end else begin
       evt_phase_last <= evt_phase;

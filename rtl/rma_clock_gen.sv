@@ -10,7 +10,8 @@ module rma_clock_gen (
   output logic clk_port,
   output logic clk_evt,
   output logic port_phase,
-  output logic evt_phase
+  output logic evt_phase,
+  output logic rst_sync_n
 );
 
   logic running;
@@ -40,6 +41,8 @@ module rma_clock_gen (
     .rst_n      (rst_n),
     .rst_sync_n (local_rst_n)
   );
+
+  assign rst_sync_n = local_rst_n;
 
   // These flops are not scanned. Their asynchronous reset stops both divided
   // clocks low as soon as the core reset asserts.
