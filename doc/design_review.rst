@@ -4,7 +4,8 @@ Meaux-RMA design review
 
 The plan was reviewed before design work by reading it against the block
 implementation specification. A second review of the plan added three cases
-on resets, and the protocol models and the first integration added more. Each
+on resets, and the protocol models and the first integration added more.
+R25 was found after release 1.0 by reading the RTL, and fixed in release 1.1. Each
 finding below has a failing case, a severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=review``) and cases by the bench task that drives them.
@@ -101,6 +102,10 @@ R23    minor     The top synthesized to 60,567 cells against the  Clock gates on
                  bar of 57,000                                    queue, write registers as the line buffer
 R24    minor     A response flit sent in the cycle that the link  None: the partner was reset and has forgotten    port unit bench (link drop)
                  drops is discarded by the partner                its requests
+R25    serious   The top's synchronizer of rst_core_n and the     The phase pin registers leave reset by the       make reset-race (phase_race, both orders, on
+                 clock generator's resolve a cycle apart: the     generator's synchronizer, as the dividers do     RTL and both netlists); reset-race-fault on
+                 first phase pulse is missing, or both phases     (release 1.1, an ECO on release 1.0's layout)    release 1.0's netlist
+                 are high a cycle early on no divided edge
 =====  ========  ===============================================  ===============================================  =============================================
 
 The bank unit bench runs each of R18 to R20 alone, and ``make unit-bank-fault``

@@ -505,20 +505,42 @@ The control outputs are known (neither X nor Z) from the first
 ``clk_core`` cycle after release, on the RTL and on both synthesized
 netlists (four-state run, run 09). Data buses are not checked there.
 
-The phase output registers leave reset by the core's synchronizer, and the
-dividers by the clock generator's own synchronizer. Both sample the same
-pin, from the top's own clock branch in the run-13 layout, so a release of
-``rst_core_n`` that falls within their sampling windows can let them resolve
-one ``clk_core`` cycle apart. Read from the RTL, if the core's synchronizer
-releases first, both phase outputs are high for two cycles in a row before
-the first divided edge, and the first of those cycles ends on no divided
-edge. If it releases last, the first phase pulse is missing. From the first
-divided edge on, the phases are exact. No valid, credit or ``netN_link_up``
-output is high in that time and the divided sides are still in reset, so a
-partner that acts on a phase only in the cycle where it is high loses
-nothing, but a partner that counts divided periods from the first pulse must
-not. No run has exercised this case, because the testbench and the
-four-state run release both synchronizers in the same cycle.
+The phase output registers and the dividers leave reset together, by the
+clock generator's own synchronizer of ``rst_core_n``. The rest of the core
+logic leaves it by the top's synchronizer and each partition's own, which
+sample the same pin and can resolve one ``clk_core`` cycle before or after
+the generator's when the pin rises near a clock edge. For the phase outputs
+the reset therefore ends at the generator's synchronizer, and the table
+above counts from there. The cycles below were measured in release 1.1 with
+one synchronizer made a cycle late by the reset race check
+(``make reset-race``, ``runs/14_reset_race.rst``), and are the same on the
+RTL and on the synthesized and routed netlists. Cycle 1 runs from the first
+``clk_core`` edge after the pin rises to the second, and a divided clock
+rises at the end of the cycle before the one where its column first shows
+1. The first synchronizer to release does so at edge 2 and the other at edge 3.
+
+================  =====  ==========  ================  ========  =======  ==================  =================
+First to release  Cycle  Top's sync  Generator's sync  clk_port  clk_evt  ``clk_port_phase``  ``clk_evt_phase``
+================  =====  ==========  ================  ========  =======  ==================  =================
+generator first   2      0           1                 0         0        0                   0
+                  3      1           1                 0         0        1                   1
+                  4      1           1                 1         1        0                   0
+                  5      1           1                 0         1        1                   0
+                  6      1           1                 1         0        0                   0
+top first         3      1           1                 0         0        0                   0
+                  4      1           1                 0         0        1                   1
+                  5      1           1                 1         1        0                   0
+                  6      1           1                 0         1        1                   0
+================  =====  ==========  ================  ========  =======  ==================  =================
+
+In both orders the first phase pulse falls in the cycle that ends on the
+first divided rising edge, and every later pulse in the cycle that ends on a
+rising edge of its divided clock. In release 1.0 the phase registers left
+reset by the top's synchronizer, and the same check failed in both orders:
+with the top's synchronizer late the first pulse was missing, and with the
+generator's late both phases were high one cycle early, in a cycle that
+ended on no divided edge. The check covers 20 cycles after each core reset
+and compares ``clk_port_phase`` with ``u_port0``'s clk_port pin.
 
 3.4 Host restart and link start
 -------------------------------
@@ -1052,7 +1074,9 @@ The limits below apply to every figure of this sheet.
 * No run includes the NIC's own clock tree, grid or partners. The budgets,
   the ``BUFx2_ASAP7_75t_R`` drivers, the 4 fF loads and the grid's feed points
   stand for them.
-* The reset race of the phase outputs (section 3.3) was found by reading the
-  RTL and no run exercises it.
+* The reset race of the phase outputs (section 3.3) is checked in a
+  zero-delay simulation that makes one synchronizer a whole cycle late. No
+  run shows whether the layout can split the two synchronizers, and no
+  metastable or partial-cycle release is modelled.
 * The figures marked run 12 or run 13 change with any new outline, and so
   do the sign-off results of section 8.1.
