@@ -2084,6 +2084,104 @@ module meaux_rma_tb;
   endtask
 
   // =========================================================================
+  // Snapshot age and fence timing
+  // =========================================================================
+
+  // Port 0's flits sent, by clk_ring edge
+  int age_flits [64];
+  int age_edge = 0;
+
+  always @(posedge clk_ring) begin
+    age_edge++;
+    age_flits[age_edge % 64] = u_net0.flits_sent;
+  end
+
+  // A partition's STATUS0 is loaded in the clk_core domain as its acknowledge
+  // rises, and is copied on the clk_ring side only after that acknowledge has
+  // passed two synchronizer flops. A read whose data word is popped at
+  // clk_ring edge E reaches node 1 at edge E+3, so it counts no request whose
+  // flit was sent after edge E+1. Single-flit atomics pass the empty ingress
+  // buffer of port 0 under the reads, whose spacing varies so that they fall
+  // at different points of the handshake.
+  task automatic case_status_age();
+    logic [31:0] base;
+    logic [31:0] value;
+    int          flits_base;
+    int          data_edge;
+    int          bound;
+    logic [39:0] words [4];
+    for (int b = 0; b < 4; b++) begin
+      words[b] = address_of(REGION_DIRECT, 700, 90 + b, b, b);
+      void'(atomic(0, b, OP_ADD, words[b], 64'd1, 0));
+    end
+    wait_idle(4000, "snapshot warm-up");
+    repeat (20) @(posedge clk_ring);
+    ring_read(1, 2, base);
+    flits_base = u_net0.flits_sent;
+
+    gen_stop = 0;
+    traffic_running++;
+    fork
+      begin
+        for (int n = 0; !gen_stop; n++) begin
+          wait_cycles(9);
+          if (!gen_stop)
+            void'(atomic(0, n % 4, OP_ADD, words[n % 4], 64'(n), 0));
+        end
+        traffic_running--;
+      end
+    join_none
+
+    for (int n = 0; n < 36; n++) begin
+      repeat (n % 4) @(posedge clk_ring);
+      @(negedge clk_ring);
+      data_edge = age_edge + 2;
+      ring_read(1, 2, value);
+      bound = age_flits[(data_edge + 1) % 64] - flits_base;
+      if (int'(value - base) > bound)
+        fail($sformatf("STATUS0 of node 1 counts %0d requests, %0d flits sent by edge E+1",
+                       value - base, bound));
+    end
+    gen_stop = 1;
+    wait_traffic();
+    gen_stop = 0;
+    wait_idle(8000, "snapshot stream");
+    if (value == base)
+      fail("STATUS0 of node 1 did not move during the snapshot stream");
+  endtask
+
+  // The four partitions are copies of one netlist, so a fence behind a get
+  // that waits for host memory takes the same time on each. Before the
+  // measured fence each port holds one dirty line, in bank 2.
+  task automatic case_fence_ports();
+    logic [39:0] line;
+    logic [15:0] source;
+    realtime     start;
+    int          cycles [4];
+    int          id;
+    for (int p = 0; p < 4; p++) begin
+      source = 16'h7E00 + 16'(p);
+      line   = fresh_line(1);
+      wait_response(atomic_as(p, source, OP_ADD, line, 64'd1));
+      wait_response(atomic_as(p, source, OP_ADD, fresh_line(2), 64'd1, 1, 0, 1));
+      wait_idle(8000, "fence timing warm-up");
+      set_host(100, 300, 300);
+      while (clk_port_phase !== 1'b1)
+        @(posedge clk_core);
+      void'(send(request_as(p, source, OP_GET, fresh_line(0))));
+      start = $realtime;
+      id = atomic_as(p, source, OP_ADD, line | 40'h8, 64'd2, 1, 0, 1);
+      wait_response(id);
+      cycles[p] = int'((model.response_time[id] - start) / core_period);
+      wait_idle(8000, "fence timing");
+      set_host(100, 6, 12);
+    end
+    if (cycles[1] != cycles[0] || cycles[2] != cycles[0] || cycles[3] != cycles[0])
+      fail($sformatf("fence behind a get: %0d %0d %0d %0d clk_core cycles on ports 0 to 3",
+                     cycles[0], cycles[1], cycles[2], cycles[3]));
+  endtask
+
+  // =========================================================================
   // Tests
   // =========================================================================
 
@@ -2405,6 +2503,8 @@ module meaux_rma_tb;
     case_mixed("traffic before the port resets");
     case_put_resets();
     case_mixed("traffic after the port resets");
+    case_status_age();
+    case_fence_ports();
     flush_all("directed");
   endtask
 
