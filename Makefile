@@ -34,6 +34,7 @@ include flow/handoff.mk
 include tests/own_checks.mk
 include tests/layout_checks.mk
 include tests/unit/unit.mk
+include tests/mutants.mk
 
 # Protocol models, outside CI
 model:
@@ -78,7 +79,8 @@ signoff-meaux_rma: $(BUILD)/meaux_rma/6_final.gds
 
 CI_CHECKS    := lock,design,bench,coverage,mutants
 CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
-                ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan
+                ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan \
+                mutant-proofs
 
 .PHONY: ci $(CI_STEPS)
 ci:
