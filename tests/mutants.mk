@@ -27,6 +27,16 @@ mutant-proof-issue_data_phase_load:
 	  || { grep 'mutant proof' $(MUTANT_BUILD)/issue_data_phase_load.out; exit 1; }
 	@grep '^PASS mutant proof' $(MUTANT_BUILD)/issue_data_phase_load.out
 
+# The crossbar takes a put's data beat through the bank of its header, so a
+# wrong bank on the data beat changes nothing at the top. This proof was left
+# undecided after 1,500 s (runs/14_mutants.rst) and is not part of CI.
+mutant-proof-request-path:
+	@mkdir -p $(MUTANT_BUILD)
+	$(call mutant_prove,rma_request_path,issue_data_phase_bank,EXTRA=tests/cases/mutant_request_path.sv \
+	  PROVE_SECONDS=1500) > $(MUTANT_BUILD)/issue_data_phase_bank.out 2>&1 \
+	  || { grep 'mutant proof' $(MUTANT_BUILD)/issue_data_phase_bank.out; exit 1; }
+	@grep '^PASS mutant proof' $(MUTANT_BUILD)/issue_data_phase_bank.out
+
 # The source table's default source shows for an entry of 32 or more, which
 # the table's own inputs allow, so this proof must fail with a counterexample.
 mutant-proof-fault:
