@@ -70,7 +70,7 @@ SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma $(if $(BASE_COMMIT),release-
                  change-report equivalence-change equivalence-change-fault reset-race-fault) reset-race \
                  four-state scan-shift floorplan-check \
                  floorplan-check-fault utilization-check utilization-check-fault clock-report \
-                 clock-report-fault layout-checks unit-bank unit-bank-fault fence-case
+                 clock-report-fault layout-checks unit-bank unit-bank-fault fence-case mutant-proofs
 
 .PHONY: signoff-rma_port signoff-meaux_rma signoff-layouts
 signoff: signoff-layouts
