@@ -82,9 +82,11 @@ signoff: signoff-layouts
 	echo "$$pass passed, $$fail failed:$$failed"; test $$fail -eq 0
 
 signoff-layouts: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds) views
-signoff-rma_port: $(BUILD)/rma_port/6_final.gds views
+# Each level's prerequisites are the files that its configuration reads.
+signoff-rma_port: $(foreach file,synth/rma_port.v 6_final.def 6_final.gds,$(BUILD)/rma_port/$(file)) views
 	$(SIGNOFF) run signoff/rma_port.toml $(SIGNOFF_FLAGS)
-signoff-meaux_rma: $(BUILD)/meaux_rma/6_final.gds
+signoff-meaux_rma: $(foreach file,synth/meaux_rma.v 6_final.def 6_final.gds,$(BUILD)/meaux_rma/$(file)) views \
+                   $(if $(BASE_COMMIT),$(BASE_BUILD)/meaux_rma/6_final.def)
 	$(SIGNOFF) run signoff/meaux_rma.toml $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
