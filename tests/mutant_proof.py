@@ -154,7 +154,7 @@ run(design, "opt_clean")
 for cell in design.module(ys.IdString("\\miter")).cells_.values():
     if cell.type.str() not in ("$_AND_", "$_NOT_", "$_FF_"):
         fail(f"cell {cell.name.str()} of type {cell.type.str()} left in the miter")
-aiger = os.path.join(out, "miter.aig")
+aiger = os.path.abspath(os.path.join(out, "miter.aig"))
 run(design, f"write_aiger -zinit {aiger}")
 
 # ---------------------------------------------------------------------------
@@ -163,8 +163,9 @@ run(design, f"write_aiger -zinit {aiger}")
 
 script = f"read_aiger {aiger}; strash; print_stats; dprove -v -T {PROVE_SECONDS}"
 try:
+    # dprove may leave files of its own in its working folder
     proof = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True,
-                           timeout=PROVE_SECONDS + 120)
+                           timeout=PROVE_SECONDS + 120, cwd=out)
 except subprocess.TimeoutExpired:
     fail(f"{top} with {patch}: ABC did not end")
 log = proof.stdout + proof.stderr
