@@ -97,12 +97,42 @@ def read_copy(design, top, folder, name):
     run(design, f"design -stash {name}")
 
 
+# The modules of one copy, flattened, take the copy's name as a suffix and are
+# written out for a harness to instantiate.
+def write_renamed(folder, name):
+    design = ys.Design()
+    files = " ".join(os.path.join(folder, f) for f in RTL_FILES)
+    tops = " ".join(f"--top {module}" for module in HARNESS_MODULES)
+    run(design, f"read_verilog -lib {BOX}")
+    run(design, f"read_slang {tops} --ignore-timing --ignore-assertions {files}")
+    run(design, "proc")
+    run(design, "delete t:$scopeinfo t:$print")
+    run(design, "opt_clean")
+    for module in list(design.modules_.values()):
+        if module.name.str()[1:] not in HARNESS_MODULES:
+            continue
+        for cell in module.cells_.values():
+            kind = cell.type.str()
+            if not kind.startswith("$") and kind != "\\" + CLOCK_GATE:
+                fail(f"{module.name.str()} keeps an instance of {kind}")
+    for module in list(design.modules_.values()):
+        if module.name.str()[1:] not in HARNESS_MODULES:
+            design.remove(module)
+    for module in HARNESS_MODULES:
+        run(design, f"rename {module} {module}_{name}")
+    renamed = os.path.join(out, f"{name}.il")
+    run(design, f"write_rtlil {renamed}")
+    return renamed
+
+
 # ---------------------------------------------------------------------------
 # Copies
 # ---------------------------------------------------------------------------
 
 top = os.environ.get("MODULE", "")
 EXTRA = os.environ.get("EXTRA", "").split()
+HARNESS = os.environ.get("HARNESS", "")
+HARNESS_MODULES = ["rma_issue", "rma_port_crossing", "rma_crossbar"]
 patch = os.environ.get("PATCH", "")
 out = os.environ.get("OUT", "")
 if not top or not patch or not out:
@@ -134,17 +164,42 @@ with open(BOX, "w") as box:
 # ---------------------------------------------------------------------------
 
 design = ys.Design()
-read_copy(design, top, os.path.join(out, "gold", "rtl"), "gold")
-read_copy(design, top, os.path.join(out, "gate", "rtl"), "gate")
-run(design, "design -copy-from gold -as gold gold")
-run(design, "design -copy-from gate -as gate gate")
-run(design, "miter -equiv -flatten gold gate miter")
-run(design, "hierarchy -top miter")
-run(design, "delete t:$scopeinfo")
+if HARNESS:
+    if not os.path.isfile(HARNESS):
+        fail(f"no harness {HARNESS}")
+    gold = write_renamed(os.path.join(out, "gold", "rtl"), "gold")
+    gate = write_renamed(os.path.join(out, "gate", "rtl"), "gate")
+    run(design, f"read_verilog -lib {BOX}")
+    run(design, f"read_rtlil {gold}")
+    run(design, f"read_rtlil {gate}")
+    run(design, f"read_verilog -sv {HARNESS}")
+    run(design, f"hierarchy -top {top}")
+    run(design, "proc")
+    run(design, "flatten")
+    run(design, "delete t:$scopeinfo")
+    run(design, "opt_clean")
+    module = design.module(ys.IdString("\\" + top))
+    gated = open_clock_gates(module)
+    print(f"mutant proof: {top} has {gated} flip-flops behind clock gates", flush=True)
+    run(design, "async2sync")
+    run(design, f"rename {top} miter")
+    outputs = [w.name.str() for w in design.module(ys.IdString("\\miter")).wires_.values()
+               if w.port_output]
+    if outputs != ["\\trigger"]:
+        fail(f"harness {top} must have the single output trigger, not {outputs}")
+else:
+    read_copy(design, top, os.path.join(out, "gold", "rtl"), "gold")
+    read_copy(design, top, os.path.join(out, "gate", "rtl"), "gate")
+    run(design, "design -copy-from gold -as gold gold")
+    run(design, "design -copy-from gate -as gate gate")
+    run(design, "miter -equiv -flatten gold gate miter")
+    run(design, "hierarchy -top miter")
+    run(design, "delete t:$scopeinfo")
 run(design, "opt -fast")
 run(design, "setundef -undriven -zero")
 run(design, "setundef -init -zero")
 run(design, "opt")
+run(design, f"write_rtlil {os.path.join(out, 'miter.il')}")
 run(design, "dffunmap")
 run(design, "formalff -clk2ff")
 run(design, "techmap")
@@ -155,7 +210,7 @@ for cell in design.module(ys.IdString("\\miter")).cells_.values():
     if cell.type.str() not in ("$_AND_", "$_NOT_", "$_FF_"):
         fail(f"cell {cell.name.str()} of type {cell.type.str()} left in the miter")
 aiger = os.path.abspath(os.path.join(out, "miter.aig"))
-run(design, f"write_aiger -zinit {aiger}")
+run(design, f"write_aiger -zinit -ywmap {aiger}.ywmap {aiger}")
 
 # ---------------------------------------------------------------------------
 # Proof
