@@ -5,9 +5,9 @@ Run 14: surviving mutants of release 1.0
 Release 1.0's mutants check left six survivors at the partition level and
 three at the top (``mutants/mutants.csv`` of both levels in the release
 build). Each was read against the RTL and the interface specification. Two
-directed cases were added to the bench and catch three of them, two were
-proved to change no output of their module, and four remain survivors for
-the reasons in section 4. The RTL did not change.
+directed cases were added to the bench and catch three of them, three were
+proved to change no output, and three remain survivors for the reasons in
+section 4. The RTL did not change.
 
 1 Verdicts
 ==========
@@ -45,11 +45,11 @@ P 108  ``crossing_bypass``: the      a single-beat request reaches   none found 
 P 109  ``ring_status_hold``:         the ring side copies the new    ``case_status_age``     ``+test=directed`` on a patched copy          caught: 6 of 36 reads over
        ``status_hold`` loads         snapshot up to two clk_ring                                                                           the bound
        without the acknowledge       edges early
-T 1    ``issue_data_phase_bank``:    a put's data beat leaves        proof over issue        ``make mutant-proof-request-path``            surviving: proof undecided
-       bit 1 of ``data_phase_bank``  ``u_port1`` with bank 0 or 1    logic, crossing and                                                   (4.3)
-       stuck at 0                                                    crossbar
+T 1    ``issue_data_phase_bank``:    a put's data beat leaves        proof in three parts:   ``make mutant-proof-data-bank-issue``,        proved equivalent at the
+       bit 1 of ``data_phase_bank``  ``u_port1`` with bank 0 or 1,   issue logic, crossing,  ``-crossing``, ``-crossbar``                  top (3.2)
+       stuck at 0                    which the crossbar never reads  crossbar
 T 10   ``source_table_count``: bit   ``entries_used`` of             none possible           none                                          surviving: unreachable
-       1 of ``valid[4] + valid[5]``  ``u_port2`` is 2 high, or 2                                                                           (4.4)
+       1 of ``valid[4] + valid[5]``  ``u_port2`` is 2 high, or 2                                                                           (4.3)
        inverted                      low when both entries are
                                      valid
 T 106  ``issue_idle``: ``idle`` of   a fence flushes without         ``case_fence_ports``    ``+test=directed`` on a copy with             caught: 611 clk_core
@@ -136,24 +136,74 @@ failed with ``+seed=2``, ``5`` and ``3``.
 3 Proofs
 ========
 
-``tests/mutant_proof.py`` runs inside Yosys. It copies ``rtl/``, applies the
-patch to one copy, reads both with read_slang and builds their miter. A
-flip-flop behind a clock gate becomes a flip-flop on the gate's clock with
-the gate's enable, since the gate latches the enable while the clock is low.
-The miter starts from zeros, as sign-off's proofs do, with every input free in
-every cycle, and ABC's ``dprove`` must answer "Networks are equivalent".
-``make mutant-proofs`` runs the two proofs and the fault case, and CI runs it
-in about a minute.
+3.1 Method
+----------
 
-The fault case proves the P 16 patch at ``rma_source_table``. That module's
-``source_entry`` input may be 32 or more, so the default source reaches the
-output, and ABC found the difference in frame 0::
+``tests/mutant_proof.py`` runs inside Yosys. It copies ``rtl/``, applies the
+patch to one copy and reads both with read_slang. A module is compared with
+its mutant through a miter of all outputs. A harness instead instantiates
+both copies' modules, renamed, and drives one output, ``trigger``, that must
+never rise. A flip-flop behind a clock gate becomes a flip-flop on the gate's
+clock with the gate's enable, since the gate latches the enable while the
+clock is low. The design starts from zeros, as sign-off's proofs do, with
+every input free in every cycle, and ABC's ``dprove`` must answer "Networks
+are equivalent". ``make mutant-proofs`` runs the five proofs and two fault
+cases, and CI runs it in about five minutes.
+
+The first fault case proves the P 16 patch at ``rma_source_table``. That
+module's ``source_entry`` input may be 32 or more, so the default source
+reaches the output, and ABC found the difference in frame 0::
 
   mutant proof: abc: Networks are not equivalent.
   FAIL mutant proof: rma_source_table with mutant_source_table_default.patch differs at an output
 
-The proofs hold at their module, whose inputs are free. They therefore hold
-in the partition and the top as well.
+The second runs the T 106 patch through the issue harness of section 3.2,
+which rejects it in frame 13. P 11 and P 99 were proved at their module,
+whose inputs are free, so the proofs hold in the partition and the top as
+well.
+
+3.2 Data beat's bank (T 1)
+--------------------------
+
+The crossbar starts a put only with its data beat queued behind the header,
+takes that beat through the bank that the header chose, and blocks the
+partition meanwhile, so the data beat's bank field is never read. The
+mutant changes the partition's ``xreq_bank``, so the claim needs the
+crossbar, and it was proved in three parts. Each harness holds two copies,
+lets them differ where the part before it allows, and fails where they
+differ anywhere else or where a property that the next part takes as given
+breaks. The parts are given below with ABC's time:
+
+=====================================  ==============================================  ======
+Harness (``tests/cases/``)             Allowed difference and proved properties        Time
+=====================================  ==============================================  ======
+``mutant_issue_pair.sv``               RTL against mutant issue logic: only            5 s
+                                       ``beat_bank``, in the cycle after a valid
+                                       header
+``mutant_crossing_pair.sv``            two RTL crossings fed by the RTL's issue        132 s
+                                       logic, the second with that bank: only
+                                       ``xreq_bank`` on a beat that is not valid or
+                                       follows a sent header; at most four beats
+                                       out at the crossbar; the beat after a header
+                                       is last
+``mutant_crossbar_pair.sv``            two RTL crossbars whose partitions send only    70 s
+                                       with a credit and end a packet after a
+                                       header, the second with that bank on
+                                       partition 1: no difference; no credit
+                                       without a beat out
+=====================================  ==============================================  ======
+
+The harnesses draw clk_port from a copy of the clock generator's divider, as
+a clock gate on clk_core, and take ``scan_mode`` once. The inputs of the
+issue logic from the rest of the partition, the other partitions and the
+banks are free. Data bits that no control logic reads are held at zero, with
+one bit of each bus left free in their place: the proof rests on every such
+bit passing the same registers and multiplexers as the free one, which was
+read from the RTL and not proved. A first harness that joined all three
+parts (``tests/cases/mutant_request_path.sv``) stayed undecided: ABC's
+correspondence left 3,490 of 10,877 registers, and its property-directed
+search stopped in frame 12 at the 1,500 s limit. It stays, outside CI, as
+``make mutant-proof-request-path``.
 
 4 Survivors
 ===========
@@ -182,23 +232,7 @@ specification gives bounds there and no cycle counts, and all four ports
 carry the mutant at this level, so no port can serve as the reference. No
 test was written.
 
-4.3 Data beat's bank (T 1)
---------------------------
-
-The crossbar starts a put only with its data beat queued behind the header,
-takes that beat through the bank that the header chose, and blocks the
-partition meanwhile, so the data beat's bank field is never read. The
-mutant therefore changes no output of the top. It does change the
-partition's ``xreq_bank``, so the proof needs the crossbar.
-``tests/cases/mutant_request_path.sv`` joins ``u_port1``'s issue logic and
-crossing to the crossbar, with clk_port drawn from a copy of the clock
-generator's divider, and holds data bits that no control logic reads at zero
-to shrink it. ABC's correspondence left 3,490 of 10,877 registers, and its
-property-directed search reached frame 12 and stopped undecided at the
-1,500 s limit. The harness and ``make mutant-proof-request-path`` stay for a
-later attempt and are not in CI.
-
-4.4 Source-table count (T 10)
+4.3 Source-table count (T 10)
 -----------------------------
 
 ``entries_used`` feeds only the table term of the credit grant, which holds
