@@ -2,19 +2,19 @@ name,figure,value
 meaux_rma,bench_atomics_per_1000_core_cycles,2000
 meaux_rma,bench_fetch_hit_port_cycles,8
 meaux_rma,bench_requests_per_1000_port_cycles,1000
-meaux_rma,cell_area_um2,12427.1
+meaux_rma,cell_area_um2,12427.2
 meaux_rma,core_area_um2,116267
 meaux_rma,die_area_um2,117048
 meaux_rma,excepted_endpoints,214
 meaux_rma,exceptions,10
-meaux_rma,hold_slack_ns,0.001436
+meaux_rma,hold_slack_ns,0.001426
 meaux_rma,max_delays_ns,1.111
 meaux_rma,period_ns,1.111
-meaux_rma,power_mw,119.823
+meaux_rma,power_mw,119.83
 meaux_rma,setup_slack_ns,0.007422
-meaux_rma,synth_cells,44461
+meaux_rma,synth_cells,44411
 meaux_rma,timed_endpoints,88073
-meaux_rma,wire_length_um,1.6548e+06
+meaux_rma,wire_length_um,1.65488e+06
 rma_port,bench_atomics_per_1000_core_cycles,2000
 rma_port,bench_fetch_hit_port_cycles,8
 rma_port,bench_requests_per_1000_port_cycles,1000
@@ -26,7 +26,7 @@ rma_port,exceptions,9
 rma_port,hold_slack_ns,0.004438
 rma_port,max_delays_ns,1.111
 rma_port,period_ns,1.111
-rma_port,power_mw,4.34236
+rma_port,power_mw,4.34375
 rma_port,setup_slack_ns,0.040282
 rma_port,synth_cells,25297
 rma_port,timed_endpoints,55453
