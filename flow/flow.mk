@@ -107,12 +107,12 @@ $(BUILD)/$(1)/$(1)_route.png: $(BUILD)/$(1)/6_final.odb flow/picture.tcl
 	$(call layout_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/6_final.def PICTURE_FILE=$$@ PICTURE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen $$(PICTURE_TOOL) -exit -no_init -log $(BUILD)/$(1)/final/picture.log flow/picture.tcl
 
-floorplan-check-$(1): $(BUILD)/$(1)/3_place.odb
+floorplan-check-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def
 	$(call layout_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/3_place.def \
 	  $$(PLACE_ROUTE) -exit -no_init -threads 4 tests/floorplan_check.tcl
 
 # The check must fail on a copy with known faults, on each of them.
-floorplan-check-fault-$(1): $(BUILD)/$(1)/3_place.odb tests/cases/floorplan_faults.tcl
+floorplan-check-fault-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def tests/cases/floorplan_faults.tcl
 	@mkdir -p $(BUILD)/$(1)/check
 	$(call layout_env,$(1)) $$(PLACE_ROUTE) -exit -no_init tests/cases/floorplan_faults.tcl \
 	  > $(BUILD)/$(1)/check/faults.log 2>&1

@@ -50,6 +50,20 @@ $(addprefix $(BUILD)/rma_port/,$(BASE_FILES_rma_port)): $(BUILD)/rma_port/%: $(B
 	@mkdir -p $(@D)
 	cp $(BASE_BUILD)/rma_port/$* $@
 
+# The scan checks read each level's scan report of placement, which the base
+# wrote, and the final netlist by name, since copies carry the dates of their
+# copying (tests/scan_shift.sh).
+$(BUILD)/rma_port/place/scan_chains.rpt: $(BASE_DIR)/rma_port.sha
+	@mkdir -p $(@D)
+	cp $(BASE_BUILD)/rma_port/place/scan_chains.rpt $@
+$(BUILD)/meaux_rma/place/scan_chains.rpt: $(BASE_DIR)/meaux_rma.sha
+	@mkdir -p $(@D)
+	cp $(BASE_BUILD)/meaux_rma/place/scan_chains.rpt $@
+
+scan-shift-partition scan-shift-fault: $(BUILD)/rma_port/place/scan_chains.rpt $(BUILD)/rma_port/6_final.v
+scan-shift-top: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/place/scan_chains.rpt $(BUILD)/$(block)/6_final.v)
+scan-shift-partition scan-shift-top scan-shift-fault: export SCAN_STAGE := 6_final
+
 # The views' constraints read their common part.
 $(VIEW_SDC): $(PARTITION_VIEWS)/sdc/rma_port.common.sdc
 

@@ -7,7 +7,10 @@
 # partitions), each from the newest netlist or DEF of the layout flow and
 # the scan report written at placement. "cut CHAIN" ties one link of that
 # partition chain low in a copy of the netlist, which must fail. SIMULATE is
-# the simulator command and NETLIST_OPTIONS its netlist options.
+# the simulator command and NETLIST_OPTIONS its netlist options. SCAN_STAGE,
+# where set, names the stage whose netlist or DEF is read in place of the
+# newest, as in a release build, whose files are copies with the dates of
+# their copying.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -47,7 +50,11 @@ mkdir -p "$build/cells"
 layout_netlist() {
   local block=$1
   local newest
-  newest=$(ls -t build/$block/{3_place,4_cts,5_route,5_eco,6_final}.{v,def} 2> /dev/null | head -1)
+  if [ -n "${SCAN_STAGE:-}" ]; then
+    newest=$(ls build/$block/$SCAN_STAGE.v build/$block/$SCAN_STAGE.def 2> /dev/null | head -1)
+  else
+    newest=$(ls -t build/$block/{3_place,4_cts,5_route,5_eco,6_final}.{v,def} 2> /dev/null | head -1)
+  fi
   [ -n "$newest" ] || return 1
   if [ "${newest##*.}" = v ]; then
     echo "$newest"
