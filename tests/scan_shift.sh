@@ -49,9 +49,14 @@ mkdir -p "$build/cells"
 # the macros' Liberty so that their bus pins stay buses.
 layout_netlist() {
   local block=$1
-  local newest
+  local newest="" file
   if [ -n "${SCAN_STAGE:-}" ]; then
-    newest=$(ls build/$block/$SCAN_STAGE.v build/$block/$SCAN_STAGE.def 2> /dev/null | head -1)
+    for file in build/$block/$SCAN_STAGE.v build/$block/$SCAN_STAGE.def; do
+      if [ -f "$file" ]; then
+        newest=$file
+        break
+      fi
+    done
   else
     newest=$(ls -t build/$block/{3_place,4_cts,5_route,5_eco,6_final}.{v,def} 2> /dev/null | head -1)
   fi
