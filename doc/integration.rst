@@ -27,6 +27,15 @@ The trials behind the outlines are recorded in runs 10 and 12. Every layout
 figure changes with any new outline, and the rules that produce them hold
 for any outline.
 
+Release 1.1 (run 15) is run 13's layouts with one functional ECO at the
+top: one gate added and three register pins moved beside the clock
+generator, no cell moved, the clock tree unchanged (section 3.3, section
+8.1). The figures marked run 13 hold for release 1.1; run 15 measured them
+again where sign-off, the clock report, flat timing and the hand-off checks
+give them, and they equal run 13's to the digits that this sheet gives,
+but for the top's sign-off hold (1.426 ps against 1.436 ps) and three
+crossing means that moved by 0.1 ps.
+
 1 Outline and pins
 ==================
 
@@ -882,7 +891,9 @@ clk_port 150 ps late and must fail that copy.
 8.1 What was run
 ----------------
 
-The runs behind this sheet are listed below. Run 09, on the earlier
+The runs behind this sheet are listed below. Release 1.1 (run 15) is
+release 1.0's layout (run 13) with one functional ECO at the top, so the
+run 13 rows still describe the layouts that it kept. Run 09, on the earlier
 outlines, is recorded in ``runs/09_whole_signoff.rst``.
 
 ============================  ============================================================
@@ -909,10 +920,29 @@ Own checks, run 13            every step of ``make signoff`` passed: four-state 
 Release, run 13               ``signoff run --release`` at both levels on the same
                               layouts, release 1.0: SIGNOFF PASS, 28 checks in the
                               partition and 30 at the top, the record check included
+Layouts, run 15               ``make signoff`` in a clean clone of ``af944f2``: release
+                              1.0 rebuilt from ``f8bad5a`` (16 of 16 hashed files equal),
+                              the partition taken from it, the top's routed database
+                              patched (one cell added, three pins moved, 39 nets with
+                              other wiring, no base cell moved), balanced again and
+                              finished. The flow's final slacks equal run 13's.
+Partition sign-off, run 15    SIGNOFF PASS, 27 checks, figures as in run 13
+Top sign-off, run 15          SIGNOFF PASS, 30 checks with ``frozen`` (0 changes to
+                              ports, pins, pin order, outline, placement and clock
+                              tree), setup +7.4 ps at SS and hold +1.4 ps at FF, IR
+                              drop 1.46%, 119.8 mW
+Own checks, run 15            as in run 13, with the base check, the change report, the
+                              equivalence of base and ECO netlists, the reset race, the
+                              fence case and the mutant proofs; three steps passed only
+                              after their file lists were fixed (``runs/15_release_1_1.rst``,
+                              section 5)
+Release, run 15               ``signoff run --release`` at both levels on the same
+                              layouts, release 1.1: SIGNOFF PASS, 28 checks in the
+                              partition and 31 at the top, the record check included
 ============================  ============================================================
 
 The open items of both levels would be kept in ``signoff/pending``, which
-holds none in run 13.
+holds none in runs 13 and 15.
 
 8.2 Hand-off views
 ------------------

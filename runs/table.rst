@@ -38,6 +38,11 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 13   rma_port      f01262b    release          +40.3   0          +4.4    0         0      6,221
 13   meaux_rma     f8bad5a    release          +7.4    0          +1.4    1         0      12,427
 14   meaux_rma     03e2ca5    routing          +2.4    0          +10.9   2         0      --
+15   meaux_rma     af944f2    change stage     +2.8    0          +11.4   --        0      --
+15   rma_port      af944f2    sign-off         +40.3   0          +4.4    0         0      6,221
+15   meaux_rma     af944f2    sign-off         +7.4    0          +1.4    1         0      12,427
+15   rma_port      af944f2    release          +40.3   0          +4.4    0         0      6,221
+15   meaux_rma     b0fa30b    release          +7.4    0          +1.4    1         0      12,427
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -80,3 +85,10 @@ Run 14 (``runs/14_scan_enable_hold.rst``) rebuilt run 11's top from
 ``03e2ca5`` with four threads on run 12's partition layout, to trace the
 hold of ``scan_en`` counted from the clock's source; its figures are the
 flow's own reports, and no release layout changed.
+
+Run 15 (``runs/15_release_1_1.rst``) is release 1.1: ``make signoff`` in a
+clean clone of ``af944f2`` rebuilt release 1.0 from ``f8bad5a`` as its base,
+applied the functional ECO to the top's routed database and signed off both
+levels; the partition's layout is release 1.0's. The change stage row gives
+the flow's own slacks after the ECO's balance and finish stages. The release rows are
+``signoff run --release`` on the same layouts in the same clone.
