@@ -56,7 +56,9 @@ with the figures recorded in `runs/signoff.csv` by commit `9003de1`:
 - Hand-off rebuilt on the 1.1 layouts: 0 of 444 judged timing rows failing,
   16 of 16 crossing rows within 50 ps, LEF pins matching the GDS.
 
-Release 1.0 is commit `f8bad5a`, signed off in run 13.
+Release 1.1 is commit `4677330`, whose design, flow and check files are
+those of `b0fa30b`, on which the release runs above were made. Release 1.0
+is commit `f8bad5a`, signed off in run 13.
 It stays buildable from its commit: `git worktree add ../release-1.0 f8bad5a`
 and `make signoff` there, or `make signoff BASE_COMMIT=` in this checkout to
 build both levels from this checkout's sources with no ECO (that flow is
