@@ -53,12 +53,9 @@ $(addprefix $(BUILD)/rma_port/,$(BASE_FILES_rma_port)): $(BUILD)/rma_port/%: $(B
 # The scan checks read each level's scan report of placement, which the base
 # wrote, and the final netlist by name, since copies carry the dates of their
 # copying (tests/scan_shift.sh).
-$(BUILD)/rma_port/place/scan_chains.rpt: $(BASE_DIR)/rma_port.sha
+$(BUILD)/%/place/scan_chains.rpt: $(BASE_DIR)/%.sha
 	@mkdir -p $(@D)
-	cp $(BASE_BUILD)/rma_port/place/scan_chains.rpt $@
-$(BUILD)/meaux_rma/place/scan_chains.rpt: $(BASE_DIR)/meaux_rma.sha
-	@mkdir -p $(@D)
-	cp $(BASE_BUILD)/meaux_rma/place/scan_chains.rpt $@
+	cp $(BASE_BUILD)/$*/place/scan_chains.rpt $@
 
 scan-shift-partition scan-shift-fault: $(BUILD)/rma_port/place/scan_chains.rpt $(BUILD)/rma_port/6_final.v
 scan-shift-top: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/place/scan_chains.rpt $(BUILD)/$(block)/6_final.v)
