@@ -7,7 +7,8 @@ module rma_egress (
   input  logic         rst_core_n,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         link_active,
+  input  logic         link_seen,
+  input  logic         link_next,
 
   // Network link
   output logic         net_out_valid,
@@ -52,7 +53,8 @@ module rma_egress (
   logic [3:0]           write_pointer;
   logic [3:0]           send_pointer;
   logic [3:0]           free_pointer;
-  logic [4:0]           count;
+  logic [4:0]           held;
+  logic [4:0]           unsent;
   logic                 header_sent;
   beat_t                head;
   logic [127:0]         get_low;
@@ -126,45 +128,65 @@ module rma_egress (
   // Sending
   // ---------------------------------------------------------------------------
 
-  logic [7:0] credits;
-  logic       credit_in;
-  logic       send_single;
-  logic       send_header;
-  logic       send_data;
-  logic       pass;
-  logic       send;
-  logic       write;
-  logic [1:0] popped;
+  logic [15:0] credits;
+  logic        credit_in;
+  logic        link_open;
+  logic        send_single;
+  logic        send_header;
+  logic        send_data;
+  logic        pass;
+  logic        send;
+  logic [1:0]  send_free;
+  logic [1:0]  flight_free;
+  logic        crossed;
+  logic [1:0]  crossed_free;
+  logic [1:0]  freed;
+  logic        rewind;
 
-  // A get leaves only with two credits and both beats present. Its header
-  // beat stays in the buffer until the data flit has left, so that a link
-  // drop between the two flits sends the whole packet again.
-  assign send_data = link_active & header_sent;
-  assign send_header = link_active & ~header_sent & (count != '0) & (head.kind == FLIT_GET_HEADER)
-                     & (credits >= 8'd2) & (count >= 5'd2);
-  assign send_single = link_active & ~header_sent & (count != '0) & (head.kind == FLIT_FETCH)
+  // A flit is driven only with the link up at the last edge and at the coming
+  // one. A get leaves only with two credits and both beats present.
+  assign link_open = link_seen & link_next;
+  assign send_data = link_open & header_sent;
+  assign send_header = link_open & ~header_sent & (unsent != '0) & (head.kind == FLIT_GET_HEADER)
+                     & (credits >= 16'd2) & (unsent >= 5'd2);
+  assign send_single = link_open & ~header_sent & (unsent != '0) & (head.kind == FLIT_FETCH)
                      & (credits != '0);
-  assign pass = link_active & ~header_sent & (count == '0) & response_valid
+  assign pass = link_open & ~header_sent & (unsent == '0) & response_valid
               & (response_kind == RSP_FETCH) & (credits != '0);
   assign send = send_data | send_header | send_single | pass;
-  assign write = write_valid & ~pass;
 
-  assign popped = send_data ? 2'd2 : 2'(send_single);
-  assign released = popped + 2'(pass);
+  // Entries that a flit frees once it is known to have crossed. A get's header
+  // beat stays until its data flit has crossed, so that a drop between the two
+  // flits sends the whole packet again.
+  assign send_free = send_data ? 2'd2 : 2'(send_single | pass);
 
+  // Every response is stored, a passed one too, until its flits crossed at an
+  // edge with the link up. A drop sends again from the oldest entry held.
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
+      crossed <= 1'b0;
     end else begin
       credit_in <= net_out_credit;
+      crossed <= net_out_valid;
     end
   end
 
   always_ff @(posedge clk_port) begin
-    if (!rst_n || !link_active) begin
+    flight_free <= send_free;
+    crossed_free <= flight_free;
+  end
+
+  assign freed = (crossed & link_seen) ? crossed_free : 2'd0;
+  assign rewind = ~link_seen;
+  assign released = freed;
+
+  // A credit counts when it crossed at an edge with the link up.
+  always_ff @(posedge clk_port) begin
+    if (!rst_n || !link_seen) begin
       credits <= '0;
     end else begin
-      credits <= credits + 8'(credit_in) - 8'(send);
+      credits <= credits + 16'(credit_in) - 16'(send);
     end
   end
 
@@ -173,24 +195,30 @@ module rma_egress (
       write_pointer <= '0;
       send_pointer <= '0;
       free_pointer <= '0;
-      count <= '0;
+      held <= '0;
+      unsent <= '0;
       header_sent <= 1'b0;
     end else begin
-      if (write) begin
+      if (write_valid) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      if (!link_active) begin
+      if (rewind) begin
         send_pointer <= free_pointer;
+        unsent <= held + 5'(write_valid);
         header_sent <= 1'b0;
-      end else if (send_header) begin
-        send_pointer <= send_pointer + 4'd1;
-        header_sent <= 1'b1;
-      end else if (send_data || send_single) begin
-        send_pointer <= send_pointer + 4'd1;
-        header_sent <= 1'b0;
+      end else begin
+        if (send) begin
+          send_pointer <= send_pointer + 4'd1;
+        end
+        unsent <= unsent + 5'(write_valid) - 5'(send);
+        if (send_header) begin
+          header_sent <= 1'b1;
+        end else if (send_data) begin
+          header_sent <= 1'b0;
+        end
       end
-      free_pointer <= free_pointer + 4'(popped);
-      count <= count + 5'(write) - 5'(popped);
+      free_pointer <= free_pointer + 4'(freed);
+      held <= held + 5'(write_valid) - 5'(freed);
     end
   end
 

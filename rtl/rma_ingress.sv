@@ -16,7 +16,8 @@ module rma_ingress #(
   output logic              net_in_credit,
   output logic              net_link_up,
   input  logic              net_peer_up,
-  output logic              link_active,
+  output logic              link_seen,
+  output logic              link_next,
 
   // Arrival
   output logic              arrival_valid,
@@ -51,16 +52,25 @@ module rma_ingress #(
   logic         in_valid;
   logic [255:0] in_data;
   logic         peer_up;
+  logic         link_up_sampled;
+  logic         credit_sampled;
   logic [2:0]   link_age;
   logic         link_ready;
 
+  // The link state at an edge is this side's link_up as driven into that
+  // edge and peer_up as sampled there, which is what the partner sees. The
+  // registers below hold both, with the credit that crossed at the same edge.
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       peer_up <= 1'b0;
+      link_up_sampled <= 1'b0;
+      credit_sampled <= 1'b0;
     end else begin
       in_valid <= net_in_valid;
       peer_up <= net_peer_up;
+      link_up_sampled <= net_link_up;
+      credit_sampled <= net_in_credit;
     end
   end
 
@@ -76,18 +86,22 @@ module rma_ingress #(
     end
   end
 
-  assign link_active = net_link_up & peer_up;
+  // Link state at the last edge, and at the coming edge from the pin. A credit
+  // or flit is driven only when the link is up at the edge before it, so that
+  // nothing follows a drop of a single cycle.
+  assign link_seen = link_up_sampled & peer_up;
+  assign link_next = net_link_up & net_peer_up;
 
   // First credit four cycles after the link is seen up
   always_ff @(posedge clk_port) begin
-    if (!rst_n || !link_active) begin
+    if (!rst_n || !link_seen) begin
       link_age <= '0;
     end else if (!link_age[2]) begin
       link_age <= link_age + 3'd1;
     end
   end
 
-  assign link_ready = link_active & link_age[2];
+  assign link_ready = link_seen & link_next & link_age[2];
 
   // ---------------------------------------------------------------------------
   // Arrival
@@ -105,8 +119,10 @@ module rma_ingress #(
   logic [SLOTS-1:0] arrival_mask;
   logic [SLOTS-1:0] discard_mask;
 
-  // A flit sent without a credit breaks the protocol and is dropped.
-  assign accept = in_valid & link_active & (credits_out != '0);
+  // A flit sent without a credit breaks the protocol and is dropped. The
+  // partner's count at the last edge is credits_out, as it stood one edge
+  // earlier, which is when the flit was sent.
+  assign accept = in_valid & link_seen & (credits_out != '0);
 
   // Classification
   assign opcode = in_data[HDR_OPCODE_LSB +: 4];
@@ -136,8 +152,8 @@ module rma_ingress #(
       expect_data <= 1'b0;
       discard_valid <= 1'b0;
     end else begin
-      discard_valid <= expect_data & ~link_active;
-      if (!link_active) begin
+      discard_valid <= expect_data & ~link_seen;
+      if (!link_seen) begin
         expect_data <= 1'b0;
       end else if (arrival_valid) begin
         expect_data <= arrival_header & (opcode == OP_PUT);
@@ -149,7 +165,7 @@ module rma_ingress #(
     if (arrival_valid && arrival_header) begin
       put_header_slot <= arrival_slot;
     end
-    if (!link_active) begin
+    if (!link_seen) begin
       discard_slot <= put_header_slot;
     end
   end
@@ -170,19 +186,27 @@ module rma_ingress #(
   // Credits
   // ---------------------------------------------------------------------------
 
-  logic grant;
+  logic       grant;
+  logic [5:0] credits_pending;
+  logic [5:0] slots_committed;
+
+  // credits_out follows the partner's count one edge behind it: a credit
+  // counts once it crossed at an edge with the link up, and a drop clears it
+  // on both sides. The two credits still on their way are held as well.
+  assign credits_pending = 6'(credits_out) + 6'(credit_sampled) + 6'(net_in_credit);
+  assign slots_committed = 6'(occupied_count) + credits_pending;
 
   // Every credit holds a free slot and a free source-table entry, so that an
   // arriving header always finds an entry.
   assign grant = link_ready
-               & (occupied_count + credits_out < 5'd16)
-               & (8'(entries_used) + 8'(credits_out) < 8'(SOURCE_TABLE_DEPTH));
+               & (slots_committed < 6'd16)
+               & (8'(entries_used) + 8'(credits_pending) < 8'(SOURCE_TABLE_DEPTH));
 
   always_ff @(posedge clk_port) begin
-    if (!rst_n || !link_active) begin
+    if (!rst_n || !link_seen) begin
       credits_out <= '0;
     end else begin
-      credits_out <= credits_out - 5'(accept) + 5'(grant);
+      credits_out <= credits_out + 5'(credit_sampled) - 5'(accept);
     end
   end
 

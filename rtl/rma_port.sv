@@ -71,7 +71,8 @@ module rma_port #(
   // Ingress
   // ---------------------------------------------------------------------------
 
-  logic              link_active;
+  logic              link_seen;
+  logic              link_next;
   logic              arrival_valid;
   logic              arrival_header;
   logic [255:0]      arrival_flit;
@@ -100,7 +101,8 @@ module rma_port #(
     .net_in_credit    (net_in_credit),
     .net_link_up      (net_link_up),
     .net_peer_up      (net_peer_up),
-    .link_active      (link_active),
+    .link_seen        (link_seen),
+    .link_next        (link_next),
     .arrival_valid    (arrival_valid),
     .arrival_header   (arrival_header),
     .arrival_flit     (arrival_flit),
@@ -248,7 +250,8 @@ module rma_port #(
     .rst_core_n      (core_reset_n),
     .rst_n           (network_rst_n),
     .scan_en         (scan_en),
-    .link_active     (link_active),
+    .link_seen       (link_seen),
+    .link_next       (link_next),
     .net_out_valid   (net_out_valid),
     .net_out_data    (net_out_data),
     .net_out_credit  (net_out_credit),
