@@ -252,8 +252,12 @@ Pin           Place                        Functional        Shift              
 
 In shift the NIC's tester must run ``clk_ring`` in phase with ``clk_core``,
 because the chains that pass from one clock to the other are timed as
-ordinary paths there. ``scan_mode`` may change only while ``clk_core`` is
-stopped, because the clock muxes that it switches are not glitch-free.
+ordinary paths there. ``scan_mode`` changes only while ``clk_core`` is
+stopped and ``rst_core_n`` is low. The clock muxes that it switches are not
+glitch-free, and a change in traffic leaves the partners and the block
+disagreeing about the divided edges, which corrupts data. With ``scan_mode``
+high, ``clk_core`` runs at 100 MHz or slower, the rate at which the shift
+constraints time that mode.
 
 2.2 Divided clocks and phase outputs
 ------------------------------------
@@ -453,6 +457,10 @@ registers that take them must treat that fall as a reset of the link or
 transfer. Each partition
 synchronizes ``rst_port_n`` on its own, so the four ports may leave their
 reset at different clk_port edges.
+
+``rst_port_n`` must stay low for at least three ``clk_core`` cycles. Each
+partition samples its own synchronized copy only at clk_port edges, so a
+shorter pulse can be missed, or taken by some ports and not by others.
 
 3.2 Order of release
 --------------------

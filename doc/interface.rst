@@ -108,13 +108,12 @@ in flight when the link goes down is discarded by the side that receives it.
 
 Each ``netN_in_credit`` pulse (high for one clk_port cycle) grants one flit
 slot of the port's 16-flit ingress buffer. After the link comes up the port
-grants 16 credits, one per cycle, and then one for each slot it frees. A
-credit is also held back while the port's 32-entry source table, counted with
-the credits already out, has no free entry, so with many sources outstanding
-fewer than 16 credits may be out. The
-partner sends a flit with ``netN_in_valid`` only when it holds a credit. A
-request is a header flit, and a put is followed by exactly one data flit, in
-any later cycle.
+grants one credit per cycle for each free slot, and then one for each slot it
+frees. A credit is also held back while the port's 32-entry source table,
+counted with the credits already out, has no free entry, so with many sources
+outstanding fewer than 16 credits may be out. The partner sends a flit with
+``netN_in_valid`` only when it holds a credit. A request is a header flit, and
+a put is followed by exactly one data flit, in any later cycle.
 
 The request header is laid out as follows. Bits not listed must be zero and are
 ignored.
@@ -190,7 +189,9 @@ A fetching atomic that hits in its bank, with no other traffic, leaves egress
 at most 10 clk_port cycles after its header flit enters, counted between the
 clk_port edges at which the header is sampled at ``netN_in_data`` and the
 response is first driven on ``netN_out_data``. With addresses spread over the
-four banks, the four ports together sustain one atomic per clk_core cycle.
+four banks, the four ports together sustain one atomic per clk_core cycle. One
+bank takes one request per clk_port cycle, also when two ports send to it, and
+alike for requests to one word and to two lines.
 
 3 Ordering and atomicity
 ========================
@@ -202,8 +203,9 @@ below fix the order where requests meet on one address or resource.
 ==============================================  ===============================================
 Case                                            Outcome
 ==============================================  ===============================================
-Two requests of one source                      executed in arrival order; responses of
-                                                requests to one bank leave in that order
+Two requests of one source                      issued to the banks in arrival order;
+                                                requests to one bank complete, and their
+                                                responses leave, in that order
 Requests of different sources, one port         order free, except that a younger request
                                                 never takes crossbar credits or egress space
                                                 that the oldest request waits for
@@ -229,9 +231,10 @@ Completion records of one operation             exactly one record for each oper
                                                 completion bit is set
 ==============================================  ===============================================
 
-A miss evicts the least recently used of the two ways of its set, and writes
-it back first if any port dirtied it. An operation is complete when its effect
-is visible to later requests: an
+A miss fills an invalid way of its set, or else evicts the least recently used
+way, and writes it back first if any port dirtied it. A put that hits a dirty
+line is merged into the line and written to host memory with it, in one write.
+An operation is complete when its effect is visible to later requests: an
 atomic when the bank has applied it, a get when its data has left the bank, and
 a put when host memory has accepted its write (``host_req_ready`` high with
 ``host_req_valid``). A port holds at most 64 operations in flight.
@@ -244,9 +247,10 @@ in a cycle where valid and ready are both high, and valid is held with its data
 until then. Host memory performs requests in the order it accepts them and
 returns read responses in that order. The unit reads and writes 32-byte lines
 and blocks: ``host_req_be`` has 32 consecutive bits set on the half of the
-64-byte block selected by address bit 5, for a write only where a put's byte
-enables are set. A read response carries the whole 64-byte block, and the unit
-takes the half that it asked for.
+64-byte block selected by address bit 5. A put's own write sets only the bits
+of its byte enables, and a put merged into a dirty line (section 3) goes out in
+the line's write-back, with all 32 bits set. A read response carries the whole
+64-byte block, and the unit takes the half that it asked for.
 
 ``host_restart`` is high while the core domain is in reset and stays high after
 release until the unit samples ``host_restart_ack`` high. On seeing
@@ -303,8 +307,11 @@ Reset           Effect
                 counting each partition's operations in flight and
                 discards their responses, and the network side stays in
                 reset, with ``netN_link_up`` and credits low, until that
-                count is zero. A put whose data flit has not reached the
-                core side is dropped whole.
+                count is zero. Each request received before the reset is
+                either executed, with its response discarded, or dropped.
+                A put whose data flit has not reached the core side is
+                dropped whole. The pin's least low time is given in the
+                integration datasheet, section 3.1.
 ``rst_evt_n``   Resets the event port's clk_evt side. Assertion and
                 release take effect at a clk_evt edge, at most four
                 clk_evt edges after the pin changes. Records stay in the
@@ -342,9 +349,10 @@ The node whose number matches, with ``done`` clear, sets ``done``. For a write
 it loads the data word into the register. For a read it replaces the data word
 with the register's value. A word whose header it does not match is passed on
 unchanged. An access to an address not listed below sets ``done``, returns
-zero and writes nothing. A write returns its data word unchanged, and a write
-to a read-only register writes nothing. After ``rst_ring_n`` is released, a
-node takes accesses from the third clk_ring edge on.
+zero and writes nothing. A write to a listed address returns its data word
+unchanged, and a write to a read-only register writes nothing. After
+``rst_ring_n`` is released, a node takes accesses from the third clk_ring edge
+on.
 
 =======  =========  ======  ================================================
 Address  Name       Access  Contents
@@ -352,14 +360,16 @@ Address  Name       Access  Contents
 0        ID         RO      ``0x4D52_0000`` plus the node number
 1        SCRATCH    RW      32-bit scratch, cleared by ``rst_ring_n``
 2        STATUS0    RO      top: completion records accepted at the event
-                            port; partition: requests sent to the banks
+                            port; partition: requests sent to the banks,
+                            each fence's four FLUSH beats included
 3        STATUS1    RO      top: host requests accepted; partition:
                             operations in flight
 =======  =========  ======  ================================================
 
 STATUS0 and STATUS1 are snapshots taken in the clk_core domain and carried to
 clk_ring through synchronizers. A snapshot is at most 16 clk_ring cycles old
-when read. Counters wrap at 2^32 and are cleared by ``rst_core_n``.
+when read. While ``rst_core_n`` is low, a read returns the last snapshot taken
+before the reset. Counters wrap at 2^32 and are cleared by ``rst_core_n``.
 
 8 Scan
 ======
@@ -371,4 +381,6 @@ In scan shift ``scan_mode`` and ``scan_en`` are high and ``clk_core`` and
 have an inverting output, so a chain may invert the shifted data. In functional
 mode ``scan_mode`` and ``scan_en`` are low. With ``scan_mode`` high and
 ``scan_en`` low the unit works as in functional mode, with every divided clock
-equal to clk_core and both phase outputs high.
+equal to clk_core and both phase outputs high, and ``clk_core`` runs at
+100 MHz or slower. ``scan_mode`` changes only while ``clk_core`` is stopped and
+``rst_core_n`` is low.

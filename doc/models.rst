@@ -199,7 +199,8 @@ miss sequencer    In the cycle after the miss the victim is the LRU way. A dirty
                   and the tag row are written, the LRU bit points at the other way, and the missing
                   request replays from the queue.
 hit write-back    In the cycle after the hit a dirty line is read (from the write registers where
-                  they hold it) and its write queued, followed by the get or put.
+                  they hold it) and its write queued, followed by the get or put. The RTL differs
+                  for a put (section 4, item 7).
 ================  ===================================================================================
 
 3.3 Requests and start states
@@ -298,10 +299,14 @@ the specification should record them.
 6. The miss victim is the LRU way, even when the other way is invalid. The
    model shows that the victim row never has a pending write and that a fill
    never meets a pending write or tag write, because the registers are written
-   in the cycles between the miss and the fill.
+   in the cycles between the miss and the fill. The RTL differs here: a miss
+   fills an invalid way of its set when there is one, and evicts the LRU way
+   only when both are valid.
 7. A put or get that hits waits for room for two host requests (the write-back
    and its own), and one that misses for room for one. Without it the request
-   is replayed.
+   is replayed. The RTL differs for a put that hits a dirty line: the put is
+   merged into the line and goes to host memory in the write-back, as one
+   write with all 32 byte enables of its half.
 8. The bank takes no request from the crossbar during a miss or a hit
    write-back.
 9. A data read that takes the half from a write register does not read the
