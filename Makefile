@@ -19,16 +19,6 @@ RTL_TOP      := $(RTL_COMMON) $(sort $(wildcard rtl/rma_bank*.sv)) rtl/rma_sram_
 .PHONY: all rtl synth place route views signoff model bench check clean
 all: views
 
-# Release base
-# Release 1.1 keeps release 1.0's layouts: the partition as released, and
-# the top with a functional ECO on its routed database (flow/release.mk).
-# BASE_COMMIT= builds both levels from this checkout instead.
-BASE_COMMIT    ?= f8bad5a
-CHANGED_LEVELS := $(if $(BASE_COMMIT),meaux_rma)
-BASE_DIR       := $(BUILD)/base
-BASE_BUILD     := $(BASE_DIR)/build
-CHANGE_DIR     := $(BUILD)/meaux_rma/change
-
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so that a
 # stage reruns on a change of content and not on a change of date.
@@ -40,7 +30,6 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/release.mk
 include flow/handoff.mk
 include tests/own_checks.mk
 include tests/layout_checks.mk
@@ -66,8 +55,7 @@ SIGNOFF_FLAGS ?=
 # make signoff builds both levels to GDS, runs the sign-off of the partition
 # and then of the top, and then the own checks. Every step runs to its end,
 # and the target fails if any step failed.
-SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma $(if $(BASE_COMMIT),release-base-check release-base-check-fault \
-                 change-report equivalence-change equivalence-change-fault reset-race-fault) reset-race \
+SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma reset-race reset-race-fault \
                  four-state scan-shift floorplan-check \
                  floorplan-check-fault utilization-check utilization-check-fault clock-report \
                  clock-report-fault layout-checks unit-bank unit-bank-fault fence-case mutant-proofs
@@ -85,8 +73,7 @@ signoff-layouts: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds) views
 # Each level's prerequisites are the files that its configuration reads.
 signoff-rma_port: $(foreach file,synth/rma_port.v 6_final.def 6_final.gds,$(BUILD)/rma_port/$(file)) views
 	$(SIGNOFF) run signoff/rma_port.toml $(SIGNOFF_FLAGS)
-signoff-meaux_rma: $(foreach file,synth/meaux_rma.v 6_final.def 6_final.gds,$(BUILD)/meaux_rma/$(file)) views \
-                   $(if $(BASE_COMMIT),$(BASE_BUILD)/meaux_rma/6_final.def)
+signoff-meaux_rma: $(foreach file,synth/meaux_rma.v 6_final.def 6_final.gds,$(BUILD)/meaux_rma/$(file)) views
 	$(SIGNOFF) run signoff/meaux_rma.toml $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
@@ -102,7 +89,7 @@ CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step BASE_COMMIT=; then pass=$$((pass + 1)); echo "PASS $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "PASS $$step"; \
 	  else fail=$$((fail + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0

@@ -141,23 +141,13 @@ utilization-check-fault-$(1): $(BUILD)/$(1)/6_final.def tests/cases/utilization_
 	done < $(BUILD)/$(1)/check/utilization_faults.expected
 endef
 
-# Levels built here, and levels that a release takes from its base
-# (flow/release.mk)
-ifeq ($(BASE_COMMIT),)
-BUILT_LEVELS := $(BLOCKS)
-else
-BUILT_LEVELS :=
-endif
-
-$(foreach block,$(BUILT_LEVELS),$(eval $(call LAYOUT_STAGES,$(block))))
-$(foreach block,$(BUILT_LEVELS) $(CHANGED_LEVELS),$(eval $(call FINAL_FILES,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call LAYOUT_STAGES,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call FINAL_FILES,$(block))))
 $(foreach block,$(BLOCKS),$(eval $(call LAYOUT_CHECKS,$(block))))
 
 # ---------------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------------
-
-ifeq ($(BASE_COMMIT),)
 
 # The views are timed from a run-time copy of the constraints without the
 # port drivers, which a timing model would count into every arc.
@@ -185,8 +175,6 @@ $(PARTITION_VIEWS)/rma_port.lef: $(PARTITION_VIEWS)/rma_port_SS.lib $(PARTITION_
 $(BUILD)/meaux_rma/2_floorplan.odb: $(PARTITION_LEF) $(PLACED_VIEWS)/rma_port_SS.lib
 $(BUILD)/meaux_rma/4_cts.odb: $(FINAL_VIEWS)
 
-endif
-
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
@@ -197,12 +185,10 @@ CELL_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 SRAM_LEF       := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-ifeq ($(BASE_COMMIT),)
 $(BUILD)/rma_port/6_final.gds: $(BUILD)/rma_port/6_final.def $(GDS_MERGE)
 	$(PYTHON_EXE) $(GDS_MERGE) --def $< --top rma_port --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(CELL_LEF) --gds $(CELL_GDS) --out $@ > $(@D)/final/gds.log 2>&1 \
 	  || { tail -20 $(@D)/final/gds.log; exit 1; }
-endif
 
 # The kit ships no layout of the SRAMs, so their cells stay empty.
 $(BUILD)/meaux_rma/6_final.gds: $(BUILD)/meaux_rma/6_final.def $(BUILD)/rma_port/6_final.gds $(GDS_MERGE)

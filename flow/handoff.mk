@@ -22,13 +22,6 @@ STAMP_INPUTS_handoff_meaux_rma = $(call handoff_layouts,meaux_rma)
 PORT_LAYOUT      := $(BUILD)/stamps/handoff_rma_port.sha
 TOP_LAYOUT       := $(BUILD)/stamps/handoff_meaux_rma.sha
 
-# In a release build the partition's files are copies of the base's, made
-# when a target names them: the hand-off names them all, so that it does not
-# depend on an earlier step having copied them.
-ifneq ($(BASE_COMMIT),)
-$(PORT_LAYOUT) $(TOP_LAYOUT): $(addprefix $(BUILD)/rma_port/,$(BASE_FILES_rma_port))
-endif
-
 handoff_flat_env = TOP_NETLIST=$(BUILD)/meaux_rma/6_final_timing.v TOP_SPEF=$(BUILD)/meaux_rma/6_final.spef \
                    PARTITION_NETLIST=$(BUILD)/rma_port/6_final_timing.v PARTITION_SPEF=$(BUILD)/rma_port/6_final.spef
 

@@ -2,6 +2,10 @@
 # release.mk : release base and functional ECO of the top
 # ---------------------------------------------------------------------------
 
+# Release 1.1's top was release 1.0's routed database with a functional ECO.
+# This file ran at commit 4677330, whose Makefile included it; later layouts
+# are built from the RTL, and the Makefile no longer includes it.
+
 ifneq ($(BASE_COMMIT),)
 
 BASE_THREADS := 8

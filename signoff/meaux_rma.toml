@@ -14,12 +14,6 @@ synth = "build/meaux_rma/synth/meaux_rma.v"
 def   = "build/meaux_rma/6_final.def"
 gds   = "build/meaux_rma/6_final.gds"
 
-# Release 1.1 is release 1.0's top with a functional ECO (flow/release.mk)
-[frozen]
-start  = "build/base/build/meaux_rma/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds cells in free sites and moves no placed cell"
-
 # Modes
 [[mode]]
 name = "func"

@@ -71,12 +71,16 @@ reset-race: $(BUILD)/meaux_rma/synth/meaux_rma.v $(BUILD)/meaux_rma/6_final.v
 	  done; \
 	done
 
-# Release 1.0's netlists, whose phase registers leave reset by the other
-# synchronizer, must fail the race in both orders.
-reset-race-fault: $(BASE_BUILD)/meaux_rma/6_final.v
-	@mkdir -p $(OWN_BUILD)
-	! $(own_env) RESET_RACE_NETLIST=$(BASE_BUILD)/meaux_rma/6_final.v tests/reset_race.sh final +test=phase_race \
-	  > $(OWN_BUILD)/reset_race_fault.out 2>&1
-	grep -q 'top late: phases differ from the divided clocks' $(OWN_BUILD)/reset_race_fault.out
-	grep -q 'generator late: phases differ from the divided clocks' $(OWN_BUILD)/reset_race_fault.out
-	@echo "caught: release 1.0's phase registers, both orders"
+# A copy of the RTL whose phase registers leave reset by the top's own
+# synchronizer, as in release 1.0, must fail the race in both orders.
+RESET_RACE_FAULT := $(OWN_BUILD)/reset_race_fault
+
+reset-race-fault: tests/cases/reset_race_fault.patch
+	rm -rf $(RESET_RACE_FAULT) && mkdir -p $(RESET_RACE_FAULT)
+	cp -r rtl $(RESET_RACE_FAULT)/rtl
+	patch -s -p1 -d $(RESET_RACE_FAULT) < $<
+	! $(own_env) OWN_BUILD=$(RESET_RACE_FAULT) RESET_RACE_RTL=$(RESET_RACE_FAULT)/rtl tests/reset_race.sh rtl \
+	  +test=phase_race > $(RESET_RACE_FAULT)/run.out 2>&1
+	grep -q 'top late: phases differ from the divided clocks' $(RESET_RACE_FAULT)/run.out
+	grep -q 'generator late: phases differ from the divided clocks' $(RESET_RACE_FAULT)/run.out
+	@echo "caught: phase registers on the top's synchronizer, both orders"

@@ -6,7 +6,8 @@
 # Runs tb/meaux_rma_tb.sv with tests/reset_race_probe.sv as a second top, on
 # the RTL or on a netlist of the top whose cells keep their instance names
 # (synth: the synthesized netlist, final: the routed one). RESET_RACE_NETLIST
-# names another netlist file for either level. The partitions are simulated
+# names another netlist file for either level, and RESET_RACE_RTL another
+# RTL folder for the rtl level. The partitions are simulated
 # from their RTL, as the netlist holds them as black boxes. The remaining
 # arguments are plusargs, for example +test=phase_race.
 #
@@ -16,6 +17,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 level=${1:-}
+rtl=${RESET_RACE_RTL:-rtl}
 [ $# -gt 0 ] && shift
 build=${OWN_BUILD:-build/own}/reset_race_$level
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
@@ -32,7 +34,8 @@ fail() {
 command -v ${simulate%% *} > /dev/null || fail "simulator ${simulate%% *} not found"
 case "$level" in
   rtl)   netlist=""
-         [ -z "${RESET_RACE_NETLIST:-}" ] || fail "RESET_RACE_NETLIST names a netlist for the RTL level" ;;
+         [ -z "${RESET_RACE_NETLIST:-}" ] || fail "RESET_RACE_NETLIST names a netlist for the RTL level"
+         [ -f "$rtl/rma_pkg.sv" ] || fail "no RTL in $rtl" ;;
   synth) netlist=${RESET_RACE_NETLIST:-build/meaux_rma/synth/meaux_rma.v} ;;
   final) netlist=${RESET_RACE_NETLIST:-build/meaux_rma/6_final.v} ;;
   *)     fail "the level is rtl, synth or final" ;;
@@ -60,8 +63,8 @@ grep -q 'mem\[addr_in\] <= wd_in;' "$build/fakeram_256x128.v" || fail "SRAM mode
 } > "$build/files.f"
 
 if [ -z "$netlist" ]; then
-  echo rtl/rma_pkg.sv >> "$build/files.f"
-  ls rtl/*.sv | grep -v '^rtl/rma_pkg.sv$' >> "$build/files.f"
+  echo $rtl/rma_pkg.sv >> "$build/files.f"
+  ls $rtl/*.sv | grep -v "^$rtl/rma_pkg.sv\$" >> "$build/files.f"
   defines=""
 else
   # The kit models only the RVT cells, so the LVT and SLVT models are
