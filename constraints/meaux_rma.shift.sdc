@@ -48,8 +48,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Ring synchronizers
 # ---------------------------------------------------------------------------
 
-# The ring's snapshot handshake crosses between clk_core and clk_ring. In shift
-# every flop takes its scan input, so the data pins of these first stages take
-# nothing from the other clock, and their hold is not checked here; the scan
-# path into them keeps its own check.
+# The ring's snapshot handshake crosses between clk_core and clk_ring. Capture
+# into these first stages is not supported, and a test program masks them
+# (integration datasheet, section 5.4), so hold into their D pins from the
+# other clock is not checked. In shift they load their scan input, whose hold
+# keeps its check.
 set_false_path -hold -to [get_pins {u_ring_node.u_request_sync.stage*/D u_ring_node.u_ack_sync.stage*/D}]

@@ -458,9 +458,13 @@ transfer. Each partition
 synchronizes ``rst_port_n`` on its own, so the four ports may leave their
 reset at different clk_port edges.
 
-``rst_port_n`` must stay low for at least three ``clk_core`` cycles. Each
-partition samples its own synchronized copy only at clk_port edges, so a
+The two pins that act at divided edges have a least low time.
+``rst_port_n`` must stay low for at least three ``clk_core`` cycles, because
+each partition samples its own synchronized copy only at clk_port edges, so a
 shorter pulse can be missed, or taken by some ports and not by others.
+``rst_evt_n`` must stay low for at least five ``clk_core`` cycles, because the
+event port takes its synchronized copy into the register that the clk_evt
+edge reads in only three of every four ``clk_core`` cycles.
 
 3.2 Order of release
 --------------------
@@ -716,6 +720,17 @@ buffer tree, because shift checks hold from a ``scan_en`` that may change at
 the clock edge. The partition's flow also repairs that hold, and the top's
 does not.
 
+Capture into the first stage of each ring synchronizer is not supported.
+These flops, ``u_ring_node.u_request_sync.stage`` and
+``u_ring_node.u_ack_sync.stage`` in the top's ring node and in each partition
+copy, ten in all, take their D input from the other clock, and the shift
+constraints do not check hold into it (section 6.4). Before that exception
+the partition's first sign-off found hold 66 ps short on the path from
+``u_ring_node.snapshot_request``. A test program must mask these ten flops in
+every capture cycle, and with more than one capture cycle also the second
+stages that take their values (``u_request_sync.q`` and ``u_ack_sync.q``).
+Their scan inputs are timed as every other.
+
 On the run-13 layouts sign-off met the shift mode at every corner at both
 levels (the top's worst shift setup +545 ps at SS, hold +1.4 ps at FF),
 flat timing met it at SS and FF, and the scan shift check shifted a 128-bit
@@ -824,10 +839,11 @@ Core to ring        the same from clk_core to clk_ring         func   both   clk
                                                                              ``rma_sync``, held while their request crosses
 Ring to core        the same from clk_ring to clk_core         func   both   ring requests and their acknowledge reach
                                                                              ``clk_core`` through ``rma_sync``
-Ring synchronizers  no hold check into the D pins of the ring  shift  both   in shift every flop takes its scan input, so
-                    node's first synchronizer stages                         these D pins take nothing from the other
-                    (``u_request_sync``, ``u_ack_sync``)                     clock, while the scan path into them keeps its
-                                                                             check
+Ring synchronizers  no hold check into the D pins of the ring  shift  both   capture into these flops is not supported
+                    node's first synchronizer stages                         (section 5.4): they take D from the other
+                    (``u_request_sync``, ``u_ack_sync``)                     clock, and a test program masks them in
+                                                                             capture cycles; in shift they load their scan
+                                                                             input, whose hold keeps its check
 Flat copy           the same for ``u_port*/u_ring_node``       shift  flat   flat timing reads the top's constraints, which
                     (``meaux_rma.shift.flat.sdc``)                           see each partition as a block, so the
                                                                              partition's own exception is repeated there

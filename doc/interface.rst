@@ -84,24 +84,33 @@ number.
 
 Each port side drives ``netN_link_up`` high once it is out of reset and ready,
 and the transport block drives ``netN_peer_up`` high once it has cleared its
-own credit counts and partial packets. The link is up while both are high.
-When either falls, the link is down, and both sides do the following:
+own credit counts and partial packets. The link is up at a clk_port edge when
+``netN_link_up``, as driven in the cycle that ends at that edge, and
+``netN_peer_up``, as sampled there, are both high. Either pin may stay low for
+any number of clk_port cycles, one included. At an edge where the link is
+down, both sides do the following:
 
-* the sender stops at once and clears its count of credits received,
-* the receiver discards any flit that arrives, and any partial packet (a put
+* the sender clears its count of credits received,
+* the receiver discards a flit sampled there, and any partial packet (a put
   header whose data flit has not arrived),
-* no credit is granted.
+* a credit sampled there is discarded.
+
+A credit or flit counts only when it is sampled at an edge where the link is
+up. The port reads ``netN_peer_up`` at the pin before each edge, and drives a
+credit or a flit in a cycle only when the link is up at the edge that starts
+the cycle and at the edge before it. After an edge at which the link is down
+the port therefore drives no credit and no flit in the next two cycles. It
+grants its first credit no earlier than four clk_port cycles after the first
+edge at which the link is up again, and sends again once it holds credits
+counted since then. The partner must do the same with its egress credits.
 
 Whole requests that were received before the link went down stay in the
-ingress buffer and are executed. Response packets waiting in the egress buffer
-stay there and are sent once the link is up again, and a packet that the drop
-cut after its first flit is sent again whole. Source identifiers belong to a
-port: the same source number on two ports names two sources.
-
-The port grants its first credit no earlier than four clk_port cycles after it
-sees the link up, so that a credit is never lost in the partner's registers.
-The partner must do the same with its egress credits. A credit or flit that is
-in flight when the link goes down is discarded by the side that receives it.
+ingress buffer and are executed, and each is answered. The port keeps a
+response in its egress buffer until each of its flits has been sampled at an
+edge where the link is up. A response of which a flit was sampled with the
+link down is sent again once the link is up, and a get whose data flit was
+discarded is sent again whole. Source identifiers belong to a port: the same
+source number on two ports names two sources.
 
 2.2 Ingress
 -----------
@@ -162,7 +171,9 @@ and GET is ignored.
 ----------
 
 The port sends a flit only when it holds a credit from ``netN_out_credit``
-(one per pulse), and sends a two-flit packet only when it holds two. A fetching
+(one per pulse), and sends a two-flit packet only when it holds two. The port
+counts up to 65,535 egress credits (a 2 MB buffer of 32-byte flits), and the
+transport block must not hold out more. A fetching
 atomic returns one header flit, and a get returns a header flit followed in the
 next flit by the 32-byte block. Puts and atomics without fetch return nothing
 on egress. The response header is laid out as follows, with all other bits
@@ -317,7 +328,9 @@ Reset           Effect
                 clk_evt edges after the pin changes. Records stay in the
                 queue, whose entries are freed only on acceptance at the
                 pins, and after release the oldest record not yet accepted
-                is sent. Every record is accepted exactly once.
+                is sent. Every record is accepted exactly once. The pin's
+                least low time is given in the integration datasheet,
+                section 3.1.
 ``rst_ring_n``  Resets the ring nodes. A ring word in flight is dropped,
                 and scratch registers are cleared. Functional registers and
                 counters keep their values.
