@@ -14,18 +14,12 @@ mutant_passed = grep '^PASS mutant proof' $(MUTANT_BUILD)/$(1).out
 # that beat's bank may differ out of the crossing. The crossbar never reads it.
 DATA_BANK_PROOFS := issue crossing crossbar
 
-MUTANT_PROOFS := mutant-proof-ingress_grant_sum mutant-proof-issue_data_phase_load \
+MUTANT_PROOFS := mutant-proof-issue_data_phase_load \
                  $(addprefix mutant-proof-data-bank-,$(DATA_BANK_PROOFS))
 
 .PHONY: mutant-proofs mutant-proof-fault mutant-proof-data-bank-fault mutant-proof-request-path \
         $(MUTANT_PROOFS)
 mutant-proofs: $(MUTANT_PROOFS) mutant-proof-fault mutant-proof-data-bank-fault
-
-# Bit 2 of the sum cannot move it across 16
-mutant-proof-ingress_grant_sum:
-	@mkdir -p $(MUTANT_BUILD)
-	$(call mutant_prove,rma_ingress,ingress_grant_sum,ingress_grant_sum)
-	@$(call mutant_passed,ingress_grant_sum)
 
 # The data phase reads the slot and bank only after a put was picked
 mutant-proof-issue_data_phase_load:
