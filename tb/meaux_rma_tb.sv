@@ -290,7 +290,6 @@ module meaux_rma_tb;
   localparam int REGION_COMPARE = 11;
   localparam int REGION_LRU     = 12;
   localparam int REGION_LINES   = 13;
-  localparam int ERROR_LIMIT    = 30;
 
   rma_ref_model model;
 
@@ -299,8 +298,10 @@ module meaux_rma_tb;
   int      seed           = 1;
   longint  watchdog_ns    = 400000;
   bit      monitors_on    = 0;
+  bit      brought_up     = 0;
   bit      phase_check_on = 1;
   int      bench_errors   = 0;
+  int      error_limit    = 30;
   string   bench_text [$];
   longint  core_cycle     = 0;
 
@@ -444,8 +445,8 @@ module meaux_rma_tb;
   function automatic void drain_port(input int port, ref int sent_id [$], ref int sent_edge [$],
                                      ref int dropped_id [$], ref logic [255:0] receive_data [$],
                                      ref int receive_edge [$], ref bit receive_discard [$],
-                                     input bit link, input int downs, input realtime up_time,
-                                     input int edges, input int sent);
+                                     input bit link, input int downs, input bit down_by_port,
+                                     input realtime up_time, input int edges, input int sent);
     int id;
     int previous_downs;
     previous_downs   = down_count[port];
@@ -473,7 +474,7 @@ module meaux_rma_tb;
                       receive_discard.pop_front(), downs);
     end
     if (downs != previous_downs)
-      model.on_link_down(port);
+      model.on_link_down(port, down_by_port);
   endfunction
 
   function automatic void drain_host();
@@ -520,18 +521,22 @@ module meaux_rma_tb;
       drain_host();
       drain_port(0, u_net0.sent_id, u_net0.sent_edge, u_net0.dropped_id, u_net0.receive_data,
                  u_net0.receive_edge, u_net0.receive_discard, u_net0.link_is_up,
-                 u_net0.link_down_count, u_net0.link_up_time, u_net0.edge_count, u_net0.flits_sent);
+                 u_net0.link_down_count, u_net0.down_by_port, u_net0.link_up_time,
+                 u_net0.edge_count, u_net0.flits_sent);
       drain_port(1, u_net1.sent_id, u_net1.sent_edge, u_net1.dropped_id, u_net1.receive_data,
                  u_net1.receive_edge, u_net1.receive_discard, u_net1.link_is_up,
-                 u_net1.link_down_count, u_net1.link_up_time, u_net1.edge_count, u_net1.flits_sent);
+                 u_net1.link_down_count, u_net1.down_by_port, u_net1.link_up_time,
+                 u_net1.edge_count, u_net1.flits_sent);
       drain_port(2, u_net2.sent_id, u_net2.sent_edge, u_net2.dropped_id, u_net2.receive_data,
                  u_net2.receive_edge, u_net2.receive_discard, u_net2.link_is_up,
-                 u_net2.link_down_count, u_net2.link_up_time, u_net2.edge_count, u_net2.flits_sent);
+                 u_net2.link_down_count, u_net2.down_by_port, u_net2.link_up_time,
+                 u_net2.edge_count, u_net2.flits_sent);
       drain_port(3, u_net3.sent_id, u_net3.sent_edge, u_net3.dropped_id, u_net3.receive_data,
                  u_net3.receive_edge, u_net3.receive_discard, u_net3.link_is_up,
-                 u_net3.link_down_count, u_net3.link_up_time, u_net3.edge_count, u_net3.flits_sent);
+                 u_net3.link_down_count, u_net3.down_by_port, u_net3.link_up_time,
+                 u_net3.edge_count, u_net3.flits_sent);
       drain_events();
-      if (total_errors() >= ERROR_LIMIT)
+      if (total_errors() >= error_limit)
         fatal("error limit reached");
     end
   end
@@ -1260,6 +1265,7 @@ module meaux_rma_tb;
     @(negedge clk_core);
     rst_core_n = 1;
     wait_links(3000, "bring-up");
+    brought_up = 1;
 
     // An empty ingress buffer grants all sixteen credits
     wait_cycles(60);
@@ -2767,6 +2773,410 @@ module meaux_rma_tb;
   endtask
 
   // =========================================================================
+  // Link cases
+  // =========================================================================
+
+  // Edges at which each port drove link_up low
+  int link_low_edges [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk_core) begin
+    logic [3:0] links;
+    links = link_pins();
+    if (clk_port_phase === 1'b1)
+      for (int p = 0; p < 4; p++)
+        if (links[p] !== 1'b1)
+          link_low_edges[p]++;
+  end
+
+  function automatic int partner_flit_drops(input int port);
+    case (port)
+      0:       return u_net0.flit_drops;
+      1:       return u_net1.flit_drops;
+      2:       return u_net2.flit_drops;
+      default: return u_net3.flit_drops;
+    endcase
+  endfunction
+
+  function automatic int partner_short_drops(input int port);
+    case (port)
+      0:       return u_net0.short_drops;
+      1:       return u_net1.short_drops;
+      2:       return u_net2.short_drops;
+      default: return u_net3.short_drops;
+    endcase
+  endfunction
+
+  function automatic int partner_budget(input int port);
+    case (port)
+      0:       return u_net0.credit_budget;
+      1:       return u_net1.credit_budget;
+      2:       return u_net2.credit_budget;
+      default: return u_net3.credit_budget;
+    endcase
+  endfunction
+
+  function automatic bit partner_down_by_port(input int port);
+    case (port)
+      0:       return u_net0.down_by_port;
+      1:       return u_net1.down_by_port;
+      2:       return u_net2.down_by_port;
+      default: return u_net3.down_by_port;
+    endcase
+  endfunction
+
+  // A case runs after bring-up or after an earlier test of the same run
+  task automatic link_begin(input longint budget_ns);
+    if (!brought_up)
+      bring_up();
+    watchdog_ns = longint'($realtime) + budget_ns;
+    for (int p = 0; p < 4; p++)
+      `ON_PARTNER(p, link_defaults())
+    set_host(100, 6, 12);
+    u_events.ready_percent = 100;
+    wait_links(4000, test_name);
+    wait_idle(20000, "idle before the link case");
+  endtask
+
+  task automatic wait_port_link(input int port, input int limit, input string what);
+    for (int c = 0; c < limit; c++) begin
+      if (link_state[port])
+        return;
+      @(posedge clk_core);
+    end
+    fatal($sformatf("%s: link of port %0d not up after %0d cycles", what, port, limit));
+  endtask
+
+  // Both sides clear their counts, and the partner grants nothing after
+  task automatic clear_egress_credits(input int port);
+    `ON_PARTNER(port, credit_budget = 0)
+    `ON_PARTNER(port, enable = 0)
+    wait_cycles(16);
+    `ON_PARTNER(port, enable = 1)
+    wait_port_link(port, 400, "credits cleared");
+    wait_cycles(16);
+  endtask
+
+  // Waits for a response without stopping the run. A response that does not
+  // come is reported, and its request is dropped from the model so that the
+  // remaining trials are judged alone.
+  function automatic void give_up(input int id);
+    model.set_state(id, VOID);
+  endfunction
+
+  task automatic expect_response(input int id, input int limit, input string what,
+                                 output bit seen);
+    seen = 0;
+    for (int c = 0; c < limit; c++) begin
+      if (model.response_seen[id]) begin
+        seen = 1;
+        wait_cycles(8);
+        return;
+      end
+      @(posedge clk_core);
+    end
+    fail($sformatf("%s: no response for port %0d tag %h in %0d cycles", what,
+                   model.request[id].port, model.request[id].tag, limit));
+    give_up(id);
+  endtask
+
+  // Lines that hit, one for each port and bank
+  function automatic logic [39:0] link_line(input int port, input int bank);
+    return address_of(REGION_DIRECT, 800 + port, 20 + 4 * port + bank, bank, 0);
+  endfunction
+
+  task automatic warm_link_lines();
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++)
+        void'(atomic(p, 9, OP_ADD, link_line(p, b), 64'd1, 0));
+    wait_idle(8000, "link lines warmed");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Response flits sampled at a drop of peer_up
+  // -------------------------------------------------------------------------
+
+  // Kind 0: a fetching ADD. Kind 1: a get cut after its header. Kind 2: a get
+  // whose header is sampled with the link down.
+  task automatic link_flit_trial(input int kind, input int trial, output bit sent_again);
+    int    port;
+    int    id;
+    int    drops;
+    int    low_cycles;
+    string what;
+    port = trial % 4;
+    what = $sformatf("%s trial %0d", kind == 0 ? "fetching ADD" : kind == 1 ? "get cut after its header"
+                                     : "get header at the drop", trial);
+    sent_again = 0;
+    clear_egress_credits(port);
+
+    // The response waits in the egress buffer
+    if (kind == 0)
+      id = atomic(port, 9, OP_ADD, link_line(port, (trial / 4 + kind) % 4), random_word());
+    else
+      id = get(port, 9, link_line(port, (trial / 4 + kind) % 4));
+    wait_cycles(80);
+    if (model.response_seen[id])
+      fail($sformatf("%s: response left port %0d without a credit", what, port));
+
+    // Credits for one packet, and peer_up low in the cycle of the chosen flit
+    drops = partner_flit_drops(port);
+    `ON_PARTNER(port, drop_on_flit = kind == 1 ? 2 : 1)
+    `ON_PARTNER(port, credit_budget = kind == 0 ? 1 : 2)
+    for (int c = 0; c < 400 && partner_flit_drops(port) == drops; c++)
+      @(posedge clk_core);
+    `ON_PARTNER(port, drop_on_flit = 0)
+    if (partner_flit_drops(port) == drops) begin
+      fail($sformatf("%s: port %0d sent no flit on its credits", what, port));
+      `ON_PARTNER(port, enable = 1)
+      `ON_PARTNER(port, credit_budget = -1)
+      give_up(id);
+      return;
+    end
+    wait_cycles(4);
+    if (!model.resend_ok[id])
+      fail($sformatf("%s: the flit on port %0d was not sampled with the link down", what, port));
+
+    // Up again after 20 to 60 cycles, credits from the fourth cycle on
+    low_cycles = $urandom_range(20, 60);
+    wait_cycles(2 * low_cycles);
+    `ON_PARTNER(port, egress_start = 3)
+    `ON_PARTNER(port, credit_budget = -1)
+    `ON_PARTNER(port, enable = 1)
+    expect_response(id, 2000, what, sent_again);
+    if (verbose)
+      $display("%t %s: port %0d down %0d cycles, response %s", $realtime, what, port, low_cycles,
+               sent_again ? "sent again" : "lost");
+  endtask
+
+  task automatic test_link_drop_response();
+    int again [3];
+    bit seen;
+    error_limit = 80;
+    link_begin(200000);
+    warm_link_lines();
+    for (int kind = 0; kind < 3; kind++) begin
+      again[kind] = 0;
+      for (int trial = 0; trial < 8; trial++) begin
+        link_flit_trial(kind, trial, seen);
+        again[kind] += seen;
+      end
+    end
+    $display("link_drop_response: sent again %0d of 8 fetching ADDs, %0d of 8 cut gets, %0d of 8 gets with the header dropped",
+             again[0], again[1], again[2]);
+    wait_idle(8000, "link_drop_response");
+    model.check_requests();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Drops of peer_up for one cycle
+  // -------------------------------------------------------------------------
+
+  task automatic test_link_short_drop();
+    int          drops;
+    int          answered;
+    int          first;
+    logic [39:0] line;
+    error_limit = 200;
+    link_begin(200000);
+    for (int p = 0; p < 4; p++) begin
+      first = model.request.size();
+      drops = partner_short_drops(p);
+
+      // Gets, fetching atomics and puts of four sources, over the four banks
+      for (int n = 0; n < 60; n++) begin
+        line = link_line(p, n % 4) | 40'((n / 4) % 4 << 3);
+        case ($urandom_range(9))
+          0, 1, 2, 3: void'(get(p, n % 4, line));
+          4:          void'(put(p, n % 4, line & ~40'h1F, $urandom | 32'h1));
+          default:    void'(atomic(p, n % 4, OP_ADD, line, random_word()));
+        endcase
+      end
+
+      // Four one-cycle drops while the stream runs
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles($urandom_range(16, 60));
+        `ON_PARTNER(p, short_drop = 1)
+        for (int c = 0; c < 200 && partner_short_drops(p) == drops + k; c++)
+          @(posedge clk_core);
+      end
+      if (partner_short_drops(p) != drops + 4)
+        fail($sformatf("port %0d: %0d of 4 one-cycle drops made", p,
+                       partner_short_drops(p) - drops));
+      wait_idle(8000, $sformatf("requests of port %0d around one-cycle drops", p));
+      answered = 0;
+      for (int id = first; id < model.request.size(); id++)
+        if (!model.want_response[id] || model.response_seen[id])
+          answered++;
+      $display("link_short_drop: port %0d, %0d one-cycle drops, %0d of %0d requests done",
+               p, partner_short_drops(p) - drops, answered, model.request.size() - first);
+    end
+    model.check_requests();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Short port reset pulses while the partner grants in every cycle
+  // -------------------------------------------------------------------------
+
+  task automatic test_link_port_pulse();
+    int          downs [4];
+    int          low_before [4];
+    int          ids [4];
+    bit          taken [4];
+    int          pulses_taken;
+    int          ports_taken;
+    int          one_edge;
+    int          leaks;
+    real         offset;
+    real         width;
+    bit          seen;
+    error_limit = 400;
+    link_begin(300000);
+    warm_link_lines();
+    pulses_taken = 0;
+    ports_taken  = 0;
+    one_edge     = 0;
+    leaks        = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+
+      // Credits in every cycle while the link is up, none after a drop
+      for (int p = 0; p < 4; p++) begin
+        `ON_PARTNER(p, egress_capacity = 200)
+        `ON_PARTNER(p, credit_budget = -1)
+        `ON_PARTNER(p, stop_on_down = 1)
+        downs[p]      = down_count[p];
+        low_before[p] = link_low_edges[p];
+      end
+      wait_cycles(2 * $urandom_range(20, 80));
+
+      // A pulse of 0.5 to 3.5 clk_core cycles at any point of the cycle
+      offset = core_period * $urandom_range(0, 99) / 100.0;
+      width  = core_period * (0.5 + 3.0 * $urandom_range(0, 100) / 100.0);
+      @(posedge clk_core);
+      #(offset);
+      rst_port_n = 0;
+      #(width);
+      rst_port_n = 1;
+      wait_cycles(40);
+      wait_links(4000, "links after a port reset pulse");
+      wait_cycles(16);
+
+      // One fetching ADD on each port, which may leave only where no drop
+      // cleared the partner's count
+      for (int p = 0; p < 4; p++) begin
+        taken[p] = down_count[p] != downs[p];
+        if (taken[p] && !partner_down_by_port(p))
+          fail($sformatf("pulse %0d: port %0d link went down by peer_up", trial, p));
+        if (taken[p] && link_low_edges[p] - low_before[p] == 1)
+          one_edge++;
+        ports_taken += taken[p];
+        ids[p] = atomic(p, 10, OP_ADD, link_line(p, trial % 4), random_word());
+      end
+      pulses_taken += taken[0] | taken[1] | taken[2] | taken[3];
+      wait_cycles(120);
+      for (int p = 0; p < 4; p++)
+        if (taken[p] && model.response_seen[ids[p]]) begin
+          leaks++;
+          fail($sformatf("pulse %0d (%0.2f ns wide, %0.2f ns into the cycle): port %0d sent a response with no credit granted since its link went down",
+                         trial, width, offset, p));
+        end
+      for (int p = 0; p < 4; p++) begin
+        `ON_PARTNER(p, stop_on_down = 0)
+        `ON_PARTNER(p, credit_budget = -1)
+      end
+      for (int p = 0; p < 4; p++)
+        expect_response(ids[p], 2000, $sformatf("pulse %0d", trial), seen);
+      if (verbose)
+        $display("%t pulse %0d: %0.2f ns wide, %0.2f ns into the cycle, ports taken %b", $realtime,
+                 trial, width, offset, {taken[3], taken[2], taken[1], taken[0]});
+    end
+    $display("link_port_pulse: 24 pulses, %0d taken by a port, %0d port resets, %0d with link_up low at one edge",
+             pulses_taken, ports_taken, one_edge);
+    $display("link_port_pulse: %0d of %0d port resets followed by a response with no credit granted",
+             leaks, ports_taken);
+    if (pulses_taken == 0)
+      fail("no port took a pulse");
+    for (int p = 0; p < 4; p++)
+      `ON_PARTNER(p, link_defaults())
+    wait_idle(8000, "link_port_pulse");
+    model.check_requests();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Egress credits held ahead
+  // -------------------------------------------------------------------------
+
+  task automatic link_credit_round(input int count);
+    int base [4];
+    int left [4];
+    bit short;
+    for (int p = 0; p < 4; p++)
+      clear_egress_credits(p);
+
+    // count credits per port, one per cycle, then none
+    for (int p = 0; p < 4; p++) begin
+      `ON_PARTNER(p, egress_capacity = 1 << 20)
+      `ON_PARTNER(p, credit_budget = count)
+    end
+    for (int c = 0; c < 2 * count + 400; c++) begin
+      if (partner_budget(0) == 0 && partner_budget(1) == 0 && partner_budget(2) == 0
+          && partner_budget(3) == 0)
+        break;
+      @(posedge clk_core);
+    end
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++)
+      if (egress_held(p) != count)
+        fail($sformatf("%0d credits: port %0d holds %0d", count, p, egress_held(p)));
+
+    // count fetching ADDs per port over four sources and banks
+    for (int p = 0; p < 4; p++) begin
+      base[p] = model.responses[p];
+      for (int n = 0; n < count; n++)
+        void'(atomic(p, n % 4, OP_ADD, link_line(p, n % 4) | 40'((n / 4) % 4 << 3),
+                     64'(n + 1)));
+    end
+    for (int c = 0; c < 4 * count + 2000; c++) begin
+      short = 0;
+      for (int p = 0; p < 4; p++)
+        if (model.responses[p] - base[p] < count)
+          short = 1;
+      if (!short)
+        break;
+      @(posedge clk_core);
+    end
+    for (int p = 0; p < 4; p++)
+      left[p] = model.responses[p] - base[p];
+    $display("link_credit_depth: %0d credits, responses sent on ports 0 to 3: %0d %0d %0d %0d",
+             count, left[0], left[1], left[2], left[3]);
+
+    // Where responses wait, a drop clears both counts and the partner
+    // grants as usual, so that the next round starts clean
+    for (int p = 0; p < 4; p++) begin
+      if (left[p] < count) begin
+        fail($sformatf("%0d credits: port %0d sent %0d of %0d responses", count, p, left[p],
+                       count));
+        `ON_PARTNER(p, enable = 0)
+      end
+      `ON_PARTNER(p, egress_capacity = 16)
+      `ON_PARTNER(p, credit_budget = -1)
+    end
+    wait_cycles(16);
+    for (int p = 0; p < 4; p++)
+      `ON_PARTNER(p, enable = 1)
+    wait_idle(4 * count + 8000, $sformatf("responses of the %0d credit round", count));
+  endtask
+
+  task automatic test_link_credit_depth();
+    int counts [$];
+    link_begin(400000);
+    warm_link_lines();
+    counts = '{256, 300, 1200};
+    foreach (counts[i])
+      link_credit_round(counts[i]);
+    model.check_requests();
+  endtask
+
+  // =========================================================================
   // Run
   // =========================================================================
 
@@ -2783,20 +3193,36 @@ module meaux_rma_tb;
     $display("test %s seed %0d clk_core %0.3f ns clk_ring %0.3f ns", test_name, seed, core_period,
              ring_period);
 
-    case (test_name)
-      "basic":       test_basic();
-      "workload":    test_workload();
-      "random":      test_random();
-      "review":      test_review();
-      "resets":      test_resets();
-      "sweep":       test_sweep();
-      "ring":        test_ring();
-      "directed":    test_directed();
-      "scan":        test_scan();
-      "phase_race":  test_phase_race();
-      "reset_order": test_reset_order();
-      default:       fatal($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests in turn
+    begin
+      string names [$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[n])
+        case (names[n])
+          "basic":              test_basic();
+          "workload":           test_workload();
+          "random":             test_random();
+          "review":             test_review();
+          "resets":             test_resets();
+          "sweep":              test_sweep();
+          "ring":               test_ring();
+          "directed":           test_directed();
+          "scan":               test_scan();
+          "phase_race":         test_phase_race();
+          "reset_order":        test_reset_order();
+          "link_drop_response": test_link_drop_response();
+          "link_short_drop":    test_link_short_drop();
+          "link_port_pulse":    test_link_port_pulse();
+          "link_credit_depth":  test_link_credit_depth();
+          default:              fatal($sformatf("unknown test %s", names[n]));
+        endcase
+    end
     finish_run(1);
   end
 

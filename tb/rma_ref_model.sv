@@ -48,6 +48,7 @@ package rma_ref_model_pkg;
     bit           response_seen  [$];
     bit           record_seen    [$];
     bit           transit_lost   [$];
+    bit           resend_ok      [$];
     bit           executed       [$];
     bit           chain_member   [$];
     bit           measure        [$];
@@ -88,6 +89,7 @@ package rma_ref_model_pkg;
     int           next_tag       [4];
     int           await_data     [4];
     bit           data_next      [4];
+    int           discard_get    [4];
 
     // Results
     int           open_count;
@@ -112,9 +114,10 @@ package rma_ref_model_pkg;
       word_checks     = 0;
       foreach (next_tag[p]) begin
         next_tag[p]   = 1;
-        await_data[p] = -1;
-        data_next[p]  = 0;
-        responses[p]  = 0;
+        await_data[p]  = -1;
+        data_next[p]   = 0;
+        discard_get[p] = -2;
+        responses[p]   = 0;
       end
     endfunction
 
@@ -253,6 +256,7 @@ package rma_ref_model_pkg;
       response_seen.push_back(0);
       record_seen.push_back(0);
       transit_lost.push_back(0);
+      resend_ok.push_back(0);
       executed.push_back(0);
       chain_member.push_back(0);
       measure.push_back(0);
@@ -452,8 +456,9 @@ package rma_ref_model_pkg;
       last_atomic.delete();
       watch_block.delete();
       foreach (await_data[p]) begin
-        await_data[p] = -1;
-        data_next[p]  = 0;
+        await_data[p]  = -1;
+        data_next[p]   = 0;
+        discard_get[p] = -2;
       end
     endfunction
 
@@ -511,7 +516,7 @@ package rma_ref_model_pkg;
       for (int i = 0; i < position; i++) begin
         other = order[key][i];
         if (state[other] == CERTAIN && !transit_lost[other]
-            && !(record ? record_seen[other] : response_seen[other]))
+            && !(record ? record_seen[other] : response_seen[other] || resend_ok[other]))
           good = 0;
       end
       order[key].delete(position);
@@ -565,17 +570,34 @@ package rma_ref_model_pkg;
         end
     endfunction
 
-    // A link drop or port reset can cut a get between its two flits
-    function void on_link_down(int port);
+    // A link drop or port reset can cut a get between its two flits. The
+    // port sends a get cut at a drop of peer_up again whole, and a port
+    // reset discards it.
+    function void on_link_down(int port, bit by_port);
       int id;
       id = await_data[port];
       if (data_next[port] && id >= 0 && !transit_lost[id]) begin
-        set_open(id, -is_open(id));
-        transit_lost[id] = 1;
-        set_open(id, is_open(id));
+        if (by_port)
+          lose_in_transit(id);
+        else
+          send_again(id);
       end
       data_next[port]  = 0;
       await_data[port] = -1;
+    endfunction
+
+    function void lose_in_transit(int id);
+      set_open(id, -is_open(id));
+      transit_lost[id] = 1;
+      set_open(id, is_open(id));
+    endfunction
+
+    // A copy sampled with the link down: the response is still owed
+    function void send_again(int id);
+      set_open(id, -is_open(id));
+      response_seen[id] = 0;
+      resend_ok[id]     = 1;
+      set_open(id, is_open(id));
     endfunction
 
     function void on_egress(int port, logic [255:0] flit, int edge_number, bit discarded,
@@ -596,20 +618,23 @@ package rma_ref_model_pkg;
         if (id < 0)
           return;
         if (discarded) begin
-          set_open(id, -is_open(id));
-          transit_lost[id] = 1;
-          set_open(id, is_open(id));
+          if (!transit_lost[id])
+            send_again(id);
         end else if (!transit_lost[id]) begin
           check_block(id, flit);
         end
         return;
       end
 
-      // The port stops at once when the link drops, so a discarded get
-      // header need not be followed by its data
+      // The data flit of a discarded get header, in the next edge
+      if (discarded && discard_get[port] == edge_number - 1) begin
+        discard_get[port] = -2;
+        return;
+      end
       opcode = flit[3:0];
       source = flit[23:8];
       tag    = flit[39:24];
+      discard_get[port] = discarded && opcode == OP_GET ? edge_number : -2;
       if (opcode == OP_GET && !discarded)
         data_next[port] = 1;
       key = (port << 16) | int'(tag);
@@ -623,13 +648,11 @@ package rma_ref_model_pkg;
       if (opcode == OP_GET && !discarded)
         await_data[port] = id;
 
+      // A flit is discarded only at a drop of peer_up, so the response is
+      // sent again
       if (discarded) begin
-        if (state[id] == CERTAIN && want_response[id] && !response_seen[id]) begin
-          set_open(id, -is_open(id));
-          transit_lost[id] = 1;
-          response_seen[id] = 1;
-          set_open(id, is_open(id));
-        end
+        if (state[id] == CERTAIN && want_response[id] && !response_seen[id])
+          resend_ok[id] = 1;
         return;
       end
 
@@ -673,7 +696,7 @@ package rma_ref_model_pkg;
             for (int i = 0; i < response_order[key].size(); i++) begin
               other = response_order[key][i];
               if (other < id && state[other] == CERTAIN && !response_seen[other]
-                  && !transit_lost[other])
+                  && !transit_lost[other] && !resend_ok[other])
                 report($sformatf("port %0d fenced response tag %h left before tag %h of its source",
                                  port, tag, request[other].tag));
             end

@@ -36,6 +36,13 @@ module rma_transport_partner (
   bit monitor_enable  = 0;
   bit active          = 0;
 
+  // Link case knobs
+  int egress_start    = LINK_WAIT;
+  int credit_budget   = -1;
+  bit stop_on_down    = 0;
+  int drop_on_flit    = 0;
+  bit short_drop      = 0;
+
   // Flits to send: kind 0 request, 1 put header, 2 put data
   logic [255:0] send_data [$];
   int           send_id   [$];
@@ -72,6 +79,10 @@ module rma_transport_partner (
   int  put_header_edge  = 0;
   bit  put_open         = 0;
   bit  get_data_next    = 0;
+  bit  peer_was_low     = 0;
+  bit  down_by_port     = 0;
+  int  flit_drops       = 0;
+  int  short_drops      = 0;
 
   // Pin state, driven at the falling edge of clk_core
   bit           drive_valid  = 0;
@@ -105,13 +116,32 @@ module rma_transport_partner (
     put_open = 0;
   endfunction
 
+  function automatic void link_defaults();
+    enable          = 1;
+    hold            = 0;
+    send_percent    = 100;
+    put_gap         = 0;
+    credit_mode     = 0;
+    egress_capacity = 16;
+    drop_cycles     = 0;
+    drop_in_put     = 0;
+    egress_start    = LINK_WAIT;
+    credit_budget   = -1;
+    stop_on_down    = 0;
+    drop_on_flit    = 0;
+    short_drop      = 0;
+  endfunction
+
   function automatic bit idle();
     return send_id.size() == 0 && !put_open;
   endfunction
 
   // Both sides drop their counts and partial packets
-  function automatic void link_down();
+  function automatic void link_down(input bit by_port);
     link_is_up      = 0;
+    down_by_port    = by_port;
+    if (stop_on_down)
+      credit_budget = 0;
     link_down_count++;
     ingress_credits = 0;
     egress_granted  = 0;
@@ -140,9 +170,18 @@ module rma_transport_partner (
       else
         peer_low_edges++;
 
+      // The port drives nothing in the cycle after an edge with peer_up low
+      if (peer_was_low && monitor_enable) begin
+        if (in_credit === 1'b1)
+          report("in_credit driven in the cycle after an edge with peer_up low");
+        if (out_valid === 1'b1)
+          report("out_valid driven in the cycle after an edge with peer_up low");
+      end
+      peer_was_low = !peer_up;
+
       // Link state
       if (link_is_up && !link_now)
-        link_down();
+        link_down(link_up !== 1'b1);
       if (!link_is_up && link_now) begin
         link_is_up   = 1;
         link_up_edge = edge_count;
@@ -204,8 +243,13 @@ module rma_transport_partner (
         peer_wait++;
       last_link_up = link_up === 1'b1;
       drive_peer   = (enable || put_open && !drop_in_put) && peer_wait >= clear_cycles;
+      if (short_drop && link_is_up && drive_peer && !put_open) begin
+        drive_peer = 0;
+        short_drop = 0;
+        short_drops++;
+      end
       if (!drive_peer && link_is_up)
-        link_down();
+        link_down(0);
 
       // Ingress flit
       drive_valid = 0;
@@ -233,7 +277,7 @@ module rma_transport_partner (
 
       // Egress credits
       drive_credit = 0;
-      if (link_is_up && edge_count >= link_up_edge + LINK_WAIT
+      if (link_is_up && edge_count >= link_up_edge + egress_start && credit_budget != 0
           && egress_granted - egress_received < egress_capacity) begin
         case (credit_mode)
           0:       drive_credit = 1;
@@ -241,13 +285,25 @@ module rma_transport_partner (
           default: drive_credit = $urandom_range(99) < credit_percent;
         endcase
       end
-      if (drive_credit)
+      if (drive_credit) begin
         egress_granted++;
+        if (credit_budget > 0)
+          credit_budget--;
+      end
       granted_history[edge_count % 4] = egress_granted;
     end
   end
 
+  // Peer_up falls in the cycle in which the port drives the chosen flit:
+  // 1 a header, 2 the data flit of a get whose header was taken
   always @(negedge clk_core) begin
+    if (drop_on_flit != 0 && active && link_is_up && drive_peer && !drive_valid && !put_open
+        && out_valid === 1'b1 && get_data_next == (drop_on_flit == 2)) begin
+      enable         = 0;
+      drive_peer     = 0;
+      drop_on_flit   = 0;
+      flit_drops++;
+    end
     in_valid   <= drive_valid;
     in_data    <= drive_data;
     out_credit <= drive_credit;

@@ -427,6 +427,7 @@ module rma_port_tb;
   longint       expect_order [longint];
   longint       source_last_order [int];
   longint       delivery_count = 0;
+  bit           send_again [longint];
 
   function automatic void receive_packet(logic [255:0] header, logic [255:0] data, bit two);
     longint key;
@@ -450,20 +451,32 @@ module rma_port_tb;
     if (two != (header[HDR_OPCODE_LSB +: 4] == OP_GET)) begin
       fail("egress packet length");
     end
-    if (source_last_order.exists(source) && source_last_order[source] > expect_order[key]) begin
-      fail($sformatf("egress order of source %0d", source));
+    // A packet sent again after a link drop may follow younger ones
+    if (send_again.exists(key)) begin
+      send_again.delete(key);
+    end else begin
+      if (source_last_order.exists(source) && source_last_order[source] > expect_order[key]) begin
+        fail($sformatf("egress order of source %0d", source));
+      end
+      source_last_order[source] = expect_order[key];
     end
-    source_last_order[source] = expect_order[key];
     expect_state.delete(key);
   endfunction
 
   longint flits_discarded = 0;
 
-  function automatic void lose_packet(logic [255:0] header);
+  // A packet cut at a drop of peer_up is sent again whole, and one cut by the
+  // port's own reset may be lost
+  function automatic void lose_packet(logic [255:0] header, bit port_down);
     longint key;
     key = request_key(int'(header[HDR_SOURCE_LSB +: 16]), int'(header[HDR_TAG_LSB +: 16]));
-    if (expect_state.exists(key) && expect_state[key] == EXPECT_MUST) begin
+    if (!expect_state.exists(key)) begin
+      return;
+    end
+    if (port_down && expect_state[key] == EXPECT_MUST) begin
       expect_state[key] = EXPECT_MAY;
+    end else if (!port_down) begin
+      send_again[key] = 1'b1;
     end
   endfunction
 
@@ -477,14 +490,13 @@ module rma_port_tb;
     end else begin
       link = net_link_up && net_peer_up;
       if (!link) begin
-        // A flit in flight at the link drop is discarded here. Its packet may
-        // have been sent already and is then lost.
+        // A flit in flight at the link drop is discarded here
         if (net_out_valid) begin
           flits_received++;
           flits_discarded++;
-          lose_packet(receive_data ? receive_header : net_out_data);
+          lose_packet(receive_data ? receive_header : net_out_data, !net_link_up);
         end else if (receive_data) begin
-          lose_packet(receive_header);
+          lose_packet(receive_header, !net_link_up);
         end
         egress_granted = 0;
         egress_age = 0;
@@ -1006,6 +1018,7 @@ module rma_port_tb;
     delivered_cycle.delete();
     expect_state.delete();
     source_last_order.delete();
+    send_again.delete();
     credits_used = 0;
     expect_put_data = 1'b0;
     pop_data = 1'b0;
