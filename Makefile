@@ -46,6 +46,7 @@ include tests/own_checks.mk
 include tests/layout_checks.mk
 include tests/fence_case.mk
 include tests/unit/unit.mk
+include tests/link_cases.mk
 include tests/mutants.mk
 
 # Protocol models, outside CI
