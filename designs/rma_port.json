@@ -84,7 +84,7 @@
       "+test=random +seed=3 +stress",
       "+test=review",
       "+test=resets",
-      "+test=resets +seed=2",
+      "+test=resets,link_drop_response,link_short_drop,link_port_pulse,link_credit_depth +seed=2",
       "+test=sweep",
       "+test=ring",
       "+test=directed",
