@@ -59,7 +59,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-rma_port signoff-meaux_rma reset-race reset-race-fault \
                  four-state scan-shift floorplan-check \
                  floorplan-check-fault utilization-check utilization-check-fault clock-report \
-                 clock-report-fault layout-checks unit-bank unit-bank-fault fence-case mutant-proofs
+                 clock-report-fault layout-checks unit-bank unit-bank-fault unit-port link-cases \
+                 link-cases-fault fence-case mutant-proofs
 
 .PHONY: signoff-rma_port signoff-meaux_rma signoff-layouts
 signoff: signoff-layouts
@@ -84,7 +85,7 @@ signoff-meaux_rma: $(foreach file,synth/meaux_rma.v 6_final.def 6_final.gds,$(BU
 CI_CHECKS    := lock,design,bench,coverage,mutants
 CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
                 ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan \
-                mutant-proofs
+                mutant-proofs unit-port link-cases link-cases-fault
 
 .PHONY: ci $(CI_STEPS)
 ci:

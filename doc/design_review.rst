@@ -5,7 +5,8 @@ Meaux-RMA design review
 The plan was reviewed before design work by reading it against the block
 implementation specification. A second review of the plan added three cases
 on resets, and the protocol models and the first integration added more.
-R25 was found after release 1.0 by reading the RTL, and fixed in release 1.1. Each
+R25 was found after release 1.0 by reading the RTL, and fixed in release 1.1.
+R24 is fixed in the port's link logic after release 1.1. Each
 finding below has a failing case, a severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=review``) and cases by the bench task that drives them.
@@ -100,8 +101,12 @@ R22    serious   A zero-delay simulation gives a divided-clock    A core registe
                  changes at the same edge, so credits are lost    divided edges
 R23    minor     The top synthesized to 60,567 cells against the  Clock gates on wide registers, two-entry bank    synthesis counts in ``runs/``
                  bar of 57,000                                    queue, write registers as the line buffer
-R24    minor     A response flit sent in the cycle that the link  None: the partner was reset and has forgotten    port unit bench (link drop)
-                 drops is discarded by the partner                its requests
+R24    serious   A response flit sent in the cycle that the link  The port judges each credit and flit by the      ``make link-cases`` (four cases, also in
+                 drops is discarded by the partner, and the port  link state at the edge that sampled it, keeps a  ``test=resets`` seed 2) and port unit bench
+                 has freed it, so the response is lost; after a   response until its flits crossed, reads          (link drop); ``make link-cases-fault`` on
+                 one-cycle drop a credit is counted by one side   ``netN_peer_up`` at the pin before it drives a   release 1.1's link logic
+                 only                                             credit or flit, and counts egress credits in
+                                                                  16 bits
 R25    serious   The top's synchronizer of rst_core_n and the     The phase pin registers leave reset by the       make reset-race (phase_race, both orders, on
                  clock generator's resolve a cycle apart: the     generator's synchronizer, as the dividers do     RTL and both netlists); reset-race-fault on
                  first phase pulse is missing, or both phases     (release 1.1, an ECO on release 1.0's layout)    release 1.0's netlist

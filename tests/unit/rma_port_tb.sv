@@ -941,7 +941,7 @@ module rma_port_tb;
   end
 
   always @(posedge clk_port) begin
-    if (rst_core_n && dut.u_egress.write && dut.u_egress.popped == 2'd0 && dut.u_egress.count == 5'd16) begin
+    if (rst_core_n && dut.u_egress.write_valid && dut.u_egress.freed == 2'd0 && dut.u_egress.held == 5'd16) begin
       fail("egress buffer overflow");
     end
     if (rst_core_n && dut.u_ingress.store && dut.u_ingress.occupied[dut.u_ingress.arrival_slot]) begin

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# unit.mk : cache bank unit testbench and its fault cases
+# unit.mk : unit testbenches of the bank and the port partition
 # ---------------------------------------------------------------------------
 
 UNIT_BANK_BUILD  := $(BUILD)/unit_bank_cases
@@ -61,3 +61,17 @@ $(UNIT_BANK_FAULTS): unit-bank-fault-%: $(UNIT_BANK_BUILD)/fakeram_256x128.v tes
 	  > $(UNIT_BANK_BUILD)/$*/fault.log 2>&1
 	grep '^case $(UNIT_BANK_CASE_$*): FAIL' $(UNIT_BANK_BUILD)/$*/fault.log
 	@echo "caught: $* fault fails $(UNIT_BANK_CASE_$*)"
+
+# ---------------------------------------------------------------------------
+# Port partition
+# ---------------------------------------------------------------------------
+
+UNIT_PORT_BUILD := $(BUILD)/unit_port
+
+.PHONY: unit-port
+unit-port:
+	@mkdir -p $(UNIT_PORT_BUILD)
+	FLOW_HOME=$(FLOW_HOME) $(SIMULATE) -f tests/unit/rma_port.f > $(UNIT_PORT_BUILD)/rma_port.log 2>&1 \
+	  || { tail -30 $(UNIT_PORT_BUILD)/rma_port.log; exit 1; }
+	@grep '^\(PASS\|FAIL\) ' $(UNIT_PORT_BUILD)/rma_port.log
+	grep -E '^[0-9]+ passed, 0 failed$$' $(UNIT_PORT_BUILD)/rma_port.log
