@@ -74,6 +74,13 @@ set pin_clearance 0.1
 block_routing [list [expr {$notch_x + $pin_clearance}] [expr {$notch_y + $pin_clearance}] $die_width $die_height] \
   [routing_layers_up_to [lindex $signal_layers 1]]
 
+# The crossbar strip narrows to its own height at the notch's inner corner,
+# where every wire between partitions 2 and 3 and the bank columns passes.
+# Cells there crowd the detailed router's ways through it, so they keep off
+# a box about the corner.
+lassign $corner_keepout left down right
+block_placement [list [list [expr {$inner_x - $left}] [expr {$inner_y - $down}] [expr {$inner_x + $right}] $inner_y]]
+
 # ---------------------------------------------------------------------------
 # Partition row along the bottom edge, in port order
 # ---------------------------------------------------------------------------

@@ -86,6 +86,10 @@ set notch_bottom_span  32.0
 # 0.1 um inside the die.
 set notch_pin_inset    0.1
 
+# Cells keep off a box about the notch's inner corner: um to its left, down
+# from it and to its right. The detailed router left 23 to 30 markers there.
+set corner_keepout     {6.0 12.0 8.0}
+
 # Clock generator under the notch's inner corner
 set clock_gen_cells    *u_clock_gen*
 set clock_gen_box      {16.0 8.0}
