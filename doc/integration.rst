@@ -14,27 +14,18 @@ resets.
 
 The signal-level rules of every port are given in the interface
 specification (``interface.rst``), and the implementation in the plan
-(``plan.rst``). Figures that depend on the layout come from run 13, in
-which ``make signoff`` built both levels from a clean clone of ``f01262b``
-with the RTL of ``222f98b`` and signed both off. Run 13's floorplan,
-placement, tree, routing and ECO are those of run 12, database for
-database, and it adds one stage after the ECO that balances each
-partition's two clocks (section 2.3). Figures measured on run 12's layouts
-before that stage (outline, placement, keep-outs, port band, grid) hold for
-run 13 and are marked "run 12"; figures that the stage can move (clock
-arrivals, the crossing report, timing, the hand-off checks) are run 13's.
-The trials behind the outlines are recorded in runs 10 and 12. Every layout
-figure changes with any new outline, and the rules that produce them hold
-for any outline.
-
-Release 1.1 (run 15) is run 13's layouts with one functional ECO at the
-top: one gate added and three register pins moved beside the clock
-generator, no cell moved, the clock tree unchanged (section 3.3, section
-8.1). The figures marked run 13 hold for release 1.1; run 15 measured them
-again where sign-off, the clock report, flat timing and the hand-off checks
-give them, and they equal run 13's to the digits that this sheet gives,
-but for the top's sign-off hold (1.426 ps against 1.436 ps) and three
-crossing means that moved by 0.1 ps.
+(``plan.rst``). Figures that depend on the layout come from run 16, in
+which ``make signoff`` built both levels from a clean clone of ``5de76e8``,
+with the partition's mended link logic, and signed both off. Its floorplans
+are those of runs 12 and 13 but for the partition's width, one column of
+sites wider (100.602 um), the channels that narrow by as much, and the
+top's keep-out at the notch's inner corner (section 1.2). The outline,
+placement, clock arrivals, crossing report, sign-off figures and hand-off
+checks are run 16's. Figures marked run 12 or run 13 (pin positions, the
+power grid's pitches, the phase cycles after each reset) were measured on the layouts of release 1.0 and were not measured
+again on run 16's. The trials behind the outlines are recorded in runs 10,
+12 and 16. Every layout figure changes with any new outline, and the rules
+that produce them hold for any outline.
 
 1 Outline and pins
 ==================
@@ -75,22 +66,22 @@ Top bounding box          2H x (H + lift)                   117,048.2 um2
 Top die area              bounding box less the notch       88,046.3 um2
 Top core                  0.54 um inside every edge         480.600 x 242.460 um, the notch's
                                                             inner corner at (240.300, 122.040)
-Height set by             the larger need                   utilization, 240.64 um, against
+Height set by             the larger need                   utilization, 240.79 um, against
                                                             233.74 um for the partition row
                                                             and a 14 um strip
 Crossbar strip            the height left above the         17.55 um, from the row's top edge
                           partition row                     at y = 105.030 um to the notch at
                                                             y = 122.580 um
-Partition die             rows from the scan netlist,       100.332 x 100.710 um
-                          then the width                    (10,104.4 um2)
-Partition core            0.54 um inside every edge         99.252 x 99.630 um
+Partition die             rows from the scan netlist,       100.602 x 100.710 um
+                          then the width                    (10,131.6 um2)
+Partition core            0.54 um inside every edge         99.522 x 99.630 um
 ========================  ================================  ====================================
 
-In run 12 the partition places at 57.8%, and the top at 50.0% of its core
-outside the partitions. The top's limits file
+In run 16 the partition places at 57.7%, and the top at 49.6% of its core
+outside the partitions and the keep-out. The top's limits file
 (``signoff/meaux_rma.limits.toml``) bounds its bounding box at 118,000 um2
-and the partition's file bounds the partition at 10,300 um2. Both run-12
-outlines lie within their bounds, and sign-off's goals check passes on both.
+and the partition's file bounds the partition at 10,300 um2. Both run-16
+outlines lie within their bounds.
 
 1.2 Placement inside the outline
 --------------------------------
@@ -105,31 +96,38 @@ its foot, and end about 24 um short of the notch. The crossbar runs below
 them and through the strip above the partition row, the host port lies at
 the left edge beside its pins and the event port at the notch's inner
 corner. The clock generator has a 16 by 8 um fence at the middle of the
-partition row's top edge. The placements of run 12 are listed below.
+partition row's top edge. Cells keep off a box about the notch's inner
+corner, where the crossbar strip narrows to its own height and all of the
+strip's wires pass, so that the router has room there. The placements of run
+16 are listed below.
 
 ========================  ===========================================================
-Item                      Run 12
+Item                      Run 16
 ========================  ===========================================================
 Partitions                lower-left corners at x = 10.800, 119.232, 227.664 and
                           336.096 um and y = 4.320 um, a pitch of 108.432 um with
-                          channels of 8.100 um (run 12)
+                          channels of 7.830 um
 Port band                 twelve rows under each partition, y = 0.540 to
                           3.780 um, an exclusive fence for the 2,072 network
                           port buffers (``BUFx2_ASAP7_75t_R``)
 Beside the row            10.800 um from the die's left edge to ``u_port0``, and
-                          45.252 um from the right edge of ``u_port3``
-                          (x = 436.428 um) to the die's right edge
+                          44.982 um from the right edge of ``u_port3``
+                          (x = 436.698 um) to the die's right edge
 Bank columns              from x = 22.518 to 216.312 um, data SRAMs at
-                          y = 157.680 um, tag SRAMs at y = 133.920 um (run 12)
-Clock generator fence     (215.614, 107.030) to (231.614, 115.030) um during
+                          y = 157.680 um, tag SRAMs at y = 133.920 um
+Clock generator fence     (215.749, 107.030) to (231.749, 115.030) um during
                           placement; the final database keeps no fence
+Corner keep-out           a hard placement blockage from (234.300, 110.040) to
+                          (248.300, 122.040) um, 6 um left of the notch's inner
+                          corner, 8 um right of it and 12 um below it
 ========================  ===========================================================
 
 .. figure:: images/meaux_rma_route.png
 
-   Top level after routing (run 13): SRAM columns at the upper left, the
-   crossbar band, and the four partitions along the bottom, with the space
-   right of ``u_port3`` left free.
+   Top level after routing (run 16): SRAM columns at the upper left, the
+   crossbar band and strip with the keep-out at the notch's inner corner,
+   and the four partitions along the bottom, with the space right of
+   ``u_port3`` left free.
 
 1.3 Pin map
 -----------
@@ -302,7 +300,7 @@ the divider flops are. The routed trunks reach the row's right half with
 ``clk_core`` about 15 ps later against clk_port than the left half, so a
 stage after the ECO gives the clk_port pin of each partition whose gap lies
 more than 7 ps over the least one a delay buffer behind the trunk's last
-stage. In run 13 ``u_port2`` and ``u_port3`` each have one
+stage. In run 16 ``u_port2`` and ``u_port3`` each have one
 ``BUFx4_ASAP7_75t_SL`` there. The top's own ``clk_core`` registers and SRAMs hang on
 a branch that starts behind the core mux and is delayed to meet the
 partitions' registers, so it follows them in both modes. Each partition
@@ -312,37 +310,35 @@ The specification limits the insertion delay from the ``clk_core`` pin to
 600 ps for ``clk_core`` and 710 ps for the divided clocks, the skew within
 each domain to 100 ps, and the gap between ``clk_core`` and clk_port at every
 partition's crossing registers to 50 ps (section 7). The flat clock report
-(``make clock-report``) of run 13 gives the arrivals below, in ps from each clock's source pin, as the least,
+(``make clock-report``) of run 16 gives the arrivals below, in ps from each clock's source pin, as the least,
 mean and largest over every register clock pin of the domain. SRAM clock
 pins and the divider flops are not counted.
 
 ==========  ======  =========  =======================  =======================  =====
 Clock       Mode    Registers  SS (skew)                FF (skew)                Limit
 ==========  ======  =========  =======================  =======================  =====
-clk_core    func    20,137     406.0, 446.5, 478.7      249.4, 283.6, 309.1      600
-                               (72.7)                   (59.7)
-clk_port    func    37,716     452.6, 469.4, 485.2      285.8, 297.6, 308.6      710
-                               (32.6)                   (22.8)
-clk_evt     func    133        284.8, 342.9, 376.9      164.9, 201.8, 225.2      710
-                               (92.1)                   (60.3)
-clk_ring    func    890        271.7, 275.6, 281.1      182.6, 192.4, 203.4      none
-                               (9.4)                    (20.8)
-clk_core    shift   20,137     344.2, 384.7, 416.9      209.9, 244.1, 269.6      600
-                               (72.7)                   (59.7)
-clk_port    shift   37,716     379.3, 396.1, 411.9      246.2, 258.0, 269.0      710
-                               (32.6)                   (22.8)
-clk_evt     shift   133        216.6, 274.7, 308.7      128.0, 164.9, 188.3      710
-                               (92.1)                   (60.3)
-clk_ring    shift   890        271.7, 275.6, 281.1      182.6, 192.4, 203.4      none
-                               (9.4)                    (20.8)
+clk_core    func    20,137     423.2, 457.6, 491.9      256.9, 287.4, 320.2      600
+                               (68.7)                   (63.3)
+clk_port    func    37,796     456.7, 479.4, 501.9      288.6, 303.3, 320.4      710
+                               (45.2)                   (31.8)
+clk_evt     func    133        311.5, 355.8, 372.5      185.2, 215.1, 226.3      710
+                               (61.0)                   (41.0)
+clk_ring    func    890        237.9, 242.9, 248.3      164.3, 170.5, 176.7      none
+                               (10.4)                   (12.4)
+clk_core    shift   20,137     361.2, 395.6, 429.9      217.3, 247.8, 280.6      600
+                               (68.7)                   (63.3)
+clk_port    shift   37,796     381.0, 403.7, 426.2      247.5, 262.3, 279.3      710
+                               (45.2)                   (31.8)
+clk_evt     shift   133        243.2, 287.5, 304.2      148.2, 178.0, 189.2      710
+                               (61.0)                   (41.0)
+clk_ring    shift   890        237.9, 242.9, 248.3      164.3, 170.5, 176.7      none
+                               (10.4)                   (12.4)
 ==========  ======  =========  =======================  =======================  =====
 
-Every figure passed its limit. The skew of clk_evt has the least margin,
-92.1 ps at SS against 100 ps, between two registers of the event port's
-data (``u_event_port.evt_data``). The latest ``clk_core`` register in both
-modes and corners is in bank 1's response stage. The reports of run 13 stand
-in ``build/flat``, and excerpts of them in ``runs/excerpts/``. Sign-off's
-clocks check passed on the final run-13 top.
+Every figure passed its limit. The skew of ``clk_core`` has the least margin,
+68.7 ps at SS against 100 ps, and the latest ``clk_core`` register in both
+modes and corners is a crossing register of ``u_port2``. The reports of run
+16 stand in ``build/flat``, and excerpts of them in ``runs/excerpts/``.
 
 2.4 What the chip's tree must match
 -----------------------------------
@@ -575,12 +571,13 @@ while ``host_restart`` is low. The block sends no host request while
 
 Each port raises ``netN_link_up`` once its network side is out of reset, and
 the transport block raises ``netN_peer_up`` once it has cleared its own
-credit counts and partial packets. The link is up while both are high. The
-port grants its first credit no earlier than four clk_port cycles after it
-has registered both high, then 16 credits one per clk_port cycle while its
-source table has room, and the transport block must wait as long before its
-first egress credit (``interface.rst``, section 2.1). A transport block
-counts clk_port cycles as ``clk_port_phase`` pulses.
+credit counts and partial packets. The link is up at a clk_port edge where
+both are high, and either may fall for a single cycle. The port grants its
+first credit no earlier than four clk_port cycles after the link is up, then
+one credit per clk_port cycle for each free slot while its source table has
+room, and the transport block must wait as long before its first egress
+credit (``interface.rst``, section 2.1). A transport block counts clk_port
+cycles as ``clk_port_phase`` pulses.
 
 4 Supplies
 ==========
@@ -622,20 +619,20 @@ it, and those points are the sources of the block's IR analysis.
 
 The specification allows 3% static drop on each rail. Because the drops of
 the two levels add, the limits files give the top 2.0% and each partition
-1.0%. The IR split (``make ir-split``) on the sign-off of the run-13 layouts
+1.0%. The IR split (``make ir-split``) on the sign-off of the run-16 layouts
 gives the drops below, in percent of the supply.
 
 ====  ==========================  ==========================  ==========================  ======
 Rail  ``meaux_rma``               ``rma_port``                Sum                         Budget
 ====  ==========================  ==========================  ==========================  ======
-VDD   1.46                        0.12                        1.59                        3.00
-VSS   1.18                        0.15                        1.33                        3.00
+VDD   1.21                        0.17                        1.38                        3.00
+VSS   1.07                        0.15                        1.23                        3.00
 ====  ==========================  ==========================  ==========================  ======
 
 In run 11, with the core's M5 straps alone over the SRAMs, the top dropped
 3.67% on VDD at the tag SRAMs; their own M5 stripes took that away (run 12).
-These drops rest on the power of run 13, 119.8 mW for the top with each
-partition at 4.34 mW. The SRAMs' power is not computed from their views but
+These drops rest on the power of run 16, 119.8 mW for the top with each
+partition at 4.35 mW. The SRAMs' power is not computed from their views but
 set in the limits file, 6 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeram7_128x64``. That is 60 mW for the 12 SRAMs, more than half of the
 top's power, so the power and the drop are estimates.
@@ -654,13 +651,13 @@ the clock order ``clk_core``, ``clk_ring``, ``clk_core``, clk_evt, then chain k
 of ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3``, and leaves at
 ``scan_out[k]``. Inside a partition the order is ``clk_core``, ``clk_ring``,
 ``clk_core``, clk_port. The ASAP7 scan flops have only an inverting output,
-so each chain inverts the data at every stage. The chain figures of run 13,
+so each chain inverts the data at every stage. The chain figures of run 16,
 from the chain reports of the placement stage, are listed below.
 
 ========================  ======================================  =========================
 Figure                    Top, own flops                          Each partition copy
 ========================  ======================================  =========================
-Flops per chain           1,945 to 1,946 (15,565 in all)          1,351 to 1,352 (10,813)
+Flops per chain           1,945 to 1,946 (15,565 in all)          1,354 to 1,355 (10,833)
 Lockup latches            12 (1 to 3 a chain)                     18 (2 to 4 a chain)
 Clocks in a chain         ``clk_core`` alone in chains 1 to 5,    ``clk_core``, clk_port in
                           with ``clk_ring`` in chain 0 and        every chain, with
@@ -825,7 +822,7 @@ run-13 layouts it passed both again.
 The constraints have no multicycle path. Every exception is listed below
 with its reason. Sign-off counted 10 exceptions over 214 end points at the
 top and 9 over 166 in the partition in run 09, and
-10 over 214 at the top and 9 over 158 in the partition in run 13.
+10 over 218 at the top and 9 over 158 in the partition in run 16.
 
 ==================  =========================================  =====  =====  ==============================================
 Exception           Constraint                                 Mode   Level  Reason
@@ -890,21 +887,21 @@ line of its own. The last line gives the session's count, for example
 ``clock_report func SS: 8 passed, 0 failed`` (four clocks and four copies),
 and a session passes only with no failure. Read worst_pair against the limit
 for each copy. mean_gap shows which clock arrives later on average. The
-worst pairs of run 13 are listed below, in ps.
+worst pairs of run 16 are listed below, in ps.
 
 ========  =======  =======  ========  ========
 Copy      func SS  func FF  shift SS  shift FF
 ========  =======  =======  ========  ========
-u_port0   6.6      8.0      18.1      8.1
-u_port1   6.9      8.2      18.4      8.3
-u_port2   12.6     9.1      10.7      9.1
-u_port3   12.4     9.4      10.9      9.5
+u_port0   17.4     13.9     31.1      15.3
+u_port1   18.6     14.8     32.3      16.2
+u_port2   17.2     10.2     18.8      11.6
+u_port3   16.3     10.9     19.7      12.3
 ========  =======  =======  ========  ========
 
-Every copy passed in every session, and the widest pair is 18.4 ps
+Every copy passed in every session, and the widest pair is 32.3 ps
 (``u_port1``, shift SS). clk_port reaches the crossing registers first
-(a negative mean_gap, down to -11.8 ps) in every copy and session but
-``u_port2`` and ``u_port3`` at func SS, where it comes 7.3 and 7.4 ps after
+(a negative mean_gap, down to -24.7 ps) in every copy and session but
+``u_port2`` and ``u_port3`` at func SS, where it comes 2.5 and 1.6 ps after
 ``clk_core`` behind the balance stage's delay buffers. A fault case
 (``make clock-report-fault``) makes a trunk buffer of one partition's
 clk_port 150 ps late and must fail that copy.
@@ -915,58 +912,38 @@ clk_port 150 ps late and must fail that copy.
 8.1 What was run
 ----------------
 
-The runs behind this sheet are listed below. Release 1.1 (run 15) is
-release 1.0's layout (run 13) with one functional ECO at the top, so the
-run 13 rows still describe the layouts that it kept. Run 09, on the earlier
-outlines, is recorded in ``runs/09_whole_signoff.rst``.
+The run behind this sheet is run 16 (``runs/16_link_logic.rst``), ``make
+signoff SIGNOFF_FLAGS="--record -j 14" THREADS=8`` in a clean clone of
+``5de76e8``. Earlier runs are listed in ``runs/table.rst``.
 
 ============================  ============================================================
 Run                           Result
 ============================  ============================================================
-Layouts, run 13               Both levels built by ``make signoff`` in a clean clone of
-                              ``f01262b``. The partition places at 57.8% and the top at
-                              50.0% outside the partitions. The flow's final reports give
-                              setup +26.92 ps at SS and hold +4.36 ps at FF in the
-                              partition, and setup +2.82 ps at SS and hold +11.40 ps at
-                              FF at the top, with no DRC, wiring, antenna or electrical
-                              fault at either level.
-Partition sign-off, run 13    SIGNOFF PASS, 27 checks, setup +40.3 ps at SS and hold
-                              +4.4 ps at FF, IR drop 0.149%
-Top sign-off, run 13          SIGNOFF PASS, 29 checks, setup +7.4 ps at SS and hold
-                              +1.4 ps at FF, IR drop 1.46%, 119.8 mW
-Own checks, run 13            every step of ``make signoff`` passed: four-state reset
-                              run, scan shift through every chain, floorplan and
-                              utilization checks, the clock report (sections 2.3 and
-                              7), flat timing in both modes at SS and FF (worst setup
-                              +2.82 ps at SS, worst hold +6.89 ps at FF), SLVT share,
-                              IR split (section 4.2) and the bank unit bench, each
-                              with its fault case
-Release, run 13               ``signoff run --release`` at both levels on the same
-                              layouts, release 1.0: SIGNOFF PASS, 28 checks in the
-                              partition and 30 at the top, the record check included
-Layouts, run 15               ``make signoff`` in a clean clone of ``af944f2``: release
-                              1.0 rebuilt from ``f8bad5a`` (16 of 16 hashed files equal),
-                              the partition taken from it, the top's routed database
-                              patched (one cell added, three pins moved, 39 nets with
-                              other wiring, no base cell moved), balanced again and
-                              finished. The flow's final slacks equal run 13's.
-Partition sign-off, run 15    SIGNOFF PASS, 27 checks, figures as in run 13
-Top sign-off, run 15          SIGNOFF PASS, 30 checks with ``frozen`` (0 changes to
-                              ports, pins, pin order, outline, placement and clock
-                              tree), setup +7.4 ps at SS and hold +1.4 ps at FF, IR
-                              drop 1.46%, 119.8 mW
-Own checks, run 15            as in run 13, with the base check, the change report, the
-                              equivalence of base and ECO netlists, the reset race, the
-                              fence case and the mutant proofs; three steps passed only
-                              after their file lists were fixed (``runs/15_release_1_1.rst``,
-                              section 5)
-Release, run 15               ``signoff run --release`` at both levels on the same
-                              layouts, release 1.1: SIGNOFF PASS, 28 checks in the
-                              partition and 31 at the top, the record check included
+Layouts, run 16               Both levels built from the RTL. The partition places at
+                              57.7% and the top at 49.6% outside the partitions. The
+                              flow's final reports give setup +33.3 ps at SS and hold
+                              +1.9 ps at FF in the partition, and setup +3.60 ps at SS
+                              and hold +12.0 ps at FF at the top, with no DRC, wiring,
+                              antenna or electrical fault at either level.
+Partition sign-off, run 16    SIGNOFF PASS, 27 checks, setup +38.8 ps at SS and hold
+                              +2.1 ps at FF, IR drop 0.167%
+Top sign-off, run 16          SIGNOFF PASS, 29 checks, setup +5.7 ps at SS and hold
+                              +3.6 ps at FF, IR drop 1.21%, 119.8 mW
+Own checks, run 16            every step of ``make signoff`` passed: reset race,
+                              four-state reset run, scan shift through every chain,
+                              floorplan and utilization checks, the clock report
+                              (sections 2.3 and 7), flat timing in both modes at SS
+                              and FF (worst setup +3.60 ps at SS, worst hold +7.07 ps
+                              at FF), SLVT share, IR split (section 4.2), the bank and
+                              port unit benches, the link cases, the fence case and
+                              the mutant proofs, each with its fault case where it has
+                              one
+Release                       ``signoff run --release`` was not run on the run-16
+                              layouts
 ============================  ============================================================
 
 The open items of both levels would be kept in ``signoff/pending``, which
-holds none in runs 13 and 15.
+holds none in run 16.
 
 8.2 Hand-off views
 ------------------
@@ -1032,24 +1009,23 @@ row of these pins is left out only where every fault that it shows is the
 one declared, so any other fault on it fails. A declared pin that shows its
 fault in no row of a mode compared fails the check, so that a stale entry
 cannot hide a row. The two classes are listed below, with the figures of the
-run-13 layouts.
+run-16 layouts.
 
 ============  ==================  =====  ==========================  ===============================================
-Class         Pins                Mode   Run-13 layouts              Reason
+Class         Pins                Mode   Run-16 layouts              Reason
 ============  ==================  =====  ==========================  ===============================================
 Reset inputs  ``rst_core_n``,     both   views optimistic in setup   The partition bounds these inputs with
-              ``rst_port_n``,            by up to 186.7 ps at SS     ``set_max_delay -ignore_clock_latency``. A
+              ``rst_port_n``,            by up to 201.8 ps at SS     ``set_max_delay -ignore_clock_latency``. A
               ``rst_ring_n``             (``rst_ring_n`` up to       Liberty check is taken against the partition's
-                                         70.9 ps), no hold path,     clock pin with the clock's delay inside the
+                                         72.8 ps), no hold path,     clock pin with the clock's delay inside the
                                          48 rows                     partition folded in, so the model cannot leave
                                                                      that delay out.
 Scan enable   ``scan_en``         shift  timed only in flat, with    The partition's models are written from its
-                                         at least 4,102.4 ps of      functional constraints, which hold ``scan_en``
-                                         setup slack at SS. Hold     low by case analysis, so they carry no check on
-                                         into ``u_port0`` at FF is   ``scan_en``.
-                                         -4.47 ps from the source
-                                         and +220.8 ps from the
-                                         mean arrival, 8 rows
+                                         at least 3,201.6 ps of      functional constraints, which hold ``scan_en``
+                                         setup slack at SS and       low by case analysis, so they carry no check on
+                                         73.1 ps of hold at FF,      ``scan_en``.
+                                         both from the source,
+                                         8 rows
 ============  ==================  =====  ==========================  ===============================================
 
 The check does not bound either effect. For the reset inputs, and for
@@ -1058,47 +1034,33 @@ timing is. In this comparison flat timing met the reset inputs. The top's own ti
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
 
-The hold figure of ``scan_en`` counts the budget from the clock's source, as
-every row of this comparison does. It times a ``scan_en`` that changes at the
-block's pin as the ``clk_core`` edge enters the ``clk_core`` pin, which the
-block's clock delivery cannot present. The block's registers take that edge
-behind the block's own tree, 210 to 270 ps later at FF in shift (section
-2.3), and the shift constraints count ``scan_en`` from the register at the
-mean arrival, where section 2.4 places the NIC's driver. Counted from the
-source, every ``clk_core`` input misses hold at the top's own registers by
-far more than at ``u_port0``, ``scan_en`` itself by 184.8 ps at FF, so a
-tester or NIC driver timed that way would fail the block whatever
-``u_port0`` did, and ``u_port0`` needs no repair. With the constraints'
-budget, flat timing gives ``scan_en`` 220.8 ps of hold into ``u_port0`` and
-40.5 ps at the top's own scan flops in shift at FF. Counted from the edge at
-the ``clk_core`` pin, ``scan_en`` must change no earlier than 184.8 ps after
-it at FF and 240.2 ps after it at SS. These figures come from run 14 on the
-run-13 layouts. That run also traces the change from run 11's 94.2 ps into
-``u_port0`` to the top's ``scan_en`` tree (``runs/14_scan_enable_hold.rst``).
-
-``make handoff`` and ``make handoff-check`` passed on the run-13 layouts,
-with 0 of 444 judged rows failing, 56 rows not judged and every pin of both
-LEFs matching its GDS (1,030 pins of the partition, 3,425 of the top). The
-crossing report of the hand-off gives all 16 rows within the 50 ps limit.
-The least and largest differences of the judged rows, views less flat, are
-listed below in ps.
+On the run-16 layouts ``make handoff`` passed, and ``make handoff-check``
+failed on 8 of 444 judged rows, with 56 rows not judged. Every pin of both
+LEFs matches its GDS (1,030 pins of the partition, 3,425 of the top). The
+failing rows are the partition's ``net_peer_up`` input in all four copies in
+both modes at SS, where the views are 5.6 ps optimistic in setup against the
+limit of 5 ps. The pin reaches the ingress and egress registers through the
+logic that stops credits and flits after a link drop, and flat timing gives
+it at least 411 ps of setup slack. The least and largest differences of the
+judged rows, views less flat, are listed below in ps.
 
 ======  ======  ==============  ==============  ===========
 Mode    Corner  Setup           Hold            Judged rows
 ======  ======  ==============  ==============  ===========
-func    SS      -2.60 to 1.74   -2.00 to 1.27   113
-func    FF      -0.67 to 2.43   -2.66 to 0.32   113
-shift   SS      -2.60 to 1.74   -2.00 to 1.27   109
-shift   FF      -0.67 to 2.43   -2.66 to 0.33   109
+func    SS      -2.30 to 5.64   -0.14 to 1.38   113
+func    FF      -1.44 to 4.59   -0.42 to 0.46   113
+shift   SS      -2.30 to 5.63   -0.14 to 1.38   109
+shift   FF      -1.45 to 4.59   -0.42 to 0.46   109
 ======  ======  ==============  ==============  ===========
 
-The largest optimism in setup is on the ``xreq_last`` output of ``u_port0``
-(2.43 ps at FF), and in hold on its ``xreq_valid`` output (1.27 ps at SS).
 ``make handoff-check-fault`` must see each check fail on a bad input.
 Among its cases, a crossbar input given the setup optimism of the reset
 inputs, ``scan_en`` timed only in flat in the functional mode, a reset input
 timed in hold on the views alone and a declared pin missing from the figures
-each fail the comparison.
+each fail the comparison. On the run-16 figures every fault case but one
+was caught. The crossbar case expects exactly the four rows that it makes
+optimistic to fail in its session, and the four ``net_peer_up`` rows above
+fail there as well, so it reported eight and counted as missed.
 
 8.3 What was not run, and what rests on estimates
 -------------------------------------------------
@@ -1111,7 +1073,7 @@ The limits below apply to every figure of this sheet.
   at the SRAM inputs, is the typical view with a 10% derate, and so an
   estimate.
 * The SRAMs' power (6 and 3 mW each) is an estimate, and the top's power
-  (119.8 mW in run 13) and its IR drop rest on it (section 4.2). The IR
+  (119.8 mW in run 16) and its IR drop rest on it (section 4.2). The IR
   figures are static drop.
 * The kit ships no layout of the SRAMs, so their cells are empty in the
   top's GDS, and DRC and LVS do not see inside them. The kit ships no model
@@ -1120,8 +1082,8 @@ The limits below apply to every figure of this sheet.
   figures.
 * In run 09 sign-off reported its antenna check not applicable at either
   level (with frozen, rebuilt, faults and record), so no antenna figure came
-  from sign-off. In run 13 it again reports it not applicable, as the kit
-  has no antenna rules. The flow's own antenna check reports no fault on either run-13
+  from sign-off. In run 16 it again reports it not applicable, as the kit
+  has no antenna rules. The flow's own antenna check reports no fault on either run-16
   layout.
 * No test patterns were generated, and no fault coverage is claimed. The
   scan shift check is a zero-delay simulation.

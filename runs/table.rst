@@ -43,6 +43,12 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 15   meaux_rma     af944f2    sign-off         +7.4    0          +1.4    1         0      12,427
 15   rma_port      af944f2    release          +40.3   0          +4.4    0         0      6,221
 15   meaux_rma     b0fa30b    release          +7.4    0          +1.4    1         0      12,427
+16   rma_port      81741fe    routing          +33.3   0         +1.9    0         0      --
+16   meaux_rma     81741fe    routing stopped  --      --        --      1         30     --
+16   meaux_rma     trial A    routing stopped  --      --        --      --        282    --
+16   meaux_rma     5de76e8    routing          +3.6    0         +12.0   0         0      --
+16   rma_port      5de76e8    sign-off         +38.8   0         +2.1    0         0      6,222
+16   meaux_rma     5de76e8    sign-off         +5.7    0         +3.6    0         0      12,348
 ===  ============  =========  ===============  ======  =========  ======  ========  =====  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -92,3 +98,13 @@ applied the functional ECO to the top's routed database and signed off both
 levels; the partition's layout is release 1.0's. The change stage row gives
 the flow's own slacks after the ECO's balance and finish stages. The release rows are
 ``signoff run --release`` on the same layouts in the same clone.
+
+Run 16 (``runs/16_link_logic.rst``) laid out both levels anew from the RTL of
+``81741fe``, whose partition die is one step of sites wider. Its first three
+rows are the flow's own reports: the partition, the top's first layout,
+which the route stage left with 30 markers and whose ECO rounds did not
+converge, and trial A, restarted from its database with 15% of the tracks
+kept back over the notch's inner corner, stopped at 282 markers. The
+routing row of ``5de76e8`` is trial B, the placement keep-out that the flow
+keeps, in the flow's own reports; the sign-off rows come from ``make
+signoff`` in a clean clone of the same commit, whose layouts equal trial B's.

@@ -8,144 +8,149 @@ atomics touch in four cache banks of 8 KB each. It is implemented in ASAP7 at
 900 MHz as a top level, `meaux_rma`, with 12 SRAMs, and four copies of a
 hardened port partition, `rma_port`.
 
-![Top level after routing (run 15, release 1.1 layout): SRAM columns upper left, crossbar band and strip, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
+![Top level after routing (run 16): SRAM columns upper left, crossbar band and strip with the keep-out at the notch's inner corner, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
 
-**Release 1.1: both levels SIGNOFF PASS in run 15, and with `signoff run --release` on the same layouts.** Release 1.1 is release 1.0's layout with
-one functional ECO at the top. Release 1.0 let the phase output registers
-leave the core reset by the top's synchronizer and the dividers by the
-clock generator's, so that a release of `rst_core_n` near a clock edge could
-drop the first phase pulse or give both phases a cycle early
-(`make reset-race`, which fails on release 1.0 in both orders,
-`runs/14_reset_race.rst`). The RTL change (`2a073dc`) takes the phase pin
-registers out of reset by the generator's synchronizer. `make signoff`
-builds release 1.0 from its commit in `build/base`, checks it and the
-partition against release 1.0's hashes, patches the top's routed database
-(one cell added, three pins moved, no base cell moved or removed, 99.95% of
-the nets as routed in 1.0), balances the partition clocks again and
-finishes (`runs/15_release_1_1.rst`). The partition is release 1.0's, file
-for file.
+**Run 16: both levels laid out anew from the RTL with the port's link logic mended: SIGNOFF PASS at both levels, and every own check of `make signoff` passed.** Release 1.1 broke the network link's rules in four
+cases: a response flit driven into a link drop was lost, a credit granted
+just before a one-cycle drop of `netN_peer_up` was counted by the transport
+block alone, a credit sampled while the port's own `netN_link_up` was low
+was counted, and the egress credit count wrapped at 256. The port now judges
+each credit and flit by the link state at the edge that sampled it, keeps a
+response until its flits crossed, and counts egress credits in 16 bits
+(`81741fe`; `doc/interface.rst`, sections 2.1 and 2.3). Each case has its own
+test (`make link-cases`), which fails on release 1.1's link logic
+(`make link-cases-fault`) and passes on the RTL. The partition grew by one
+column of sites, so release 1.0's top could no longer take it, and both
+levels were laid out from the RTL; the top's cells keep off a box at the
+notch's inner corner, where the router did not close without it
+(`5de76e8`). Capture into the ring synchronizers' first stages is stated as
+unsupported and masked by the test program (`doc/integration.rst`, section
+5.4); see the open items.
 
-Run 15 (`runs/15_release_1_1.rst`) is `make signoff
-SIGNOFF_FLAGS="--record -j 14" THREADS=8` in a clean clone of `af944f2`,
-with the figures recorded in `runs/signoff.csv` by commit `9003de1`:
+Run 16 (`runs/16_link_logic.rst`) is `make signoff
+SIGNOFF_FLAGS="--record -j 14" THREADS=8` in a clean clone of `5de76e8`,
+with the figures recorded in `runs/signoff.csv` (committed with this README):
 
-- Base: release 1.0 rebuilt from `f8bad5a` in 48 minutes; its 16 hashed
-  layout files equal release 1.0's, and the partition is those files.
-- ECO (`make change-report`, from the two final DEFs): logic cells 77,802
-  in the base, 1 added (an `AND2x2`), 0 removed, 0 resized, 0 moved, 100%
-  unchanged; nets 83,002, 1 added, 5 reconnected, 39 rerouted (6 routed
-  again by the stage, 33 neighbours that the router moved), 99.953%
-  unchanged; fill 20 added and 22 removed of 279,318. Sign-off's frozen
-  check holds ports, pins, pin order, outline, placement and clock tree at
-  0 changes.
-- Equivalence: sign-off's `equiv` and `rtl` pass on the ECO's netlist; the
-  base and ECO netlists differ at 3 of 68,294 compare points, the patch's
-  end points, with none undecided (`make equivalence-change`).
-- Reset race: `make reset-race` fails on release 1.0's netlist in both
-  orders (the fault case) and passes on the 1.1 RTL, synthesis and ECO
-  netlist; the reset orders pass.
-- Verdicts: `SIGNOFF PASS rma_port: 27 passed` and `SIGNOFF PASS
-  meaux_rma: 30 passed`. The own checks all passed, three of them
-  (`scan-shift`, `floorplan-check`, `floorplan-check-fault`) only after
-  commits `5c9ad1e` and `b0fa30b`, which name the base's files that they
-  read in a release build; they failed in the recorded run on missing
-  files, not on the design.
-- Release: `signoff run --release` on the same layouts gave `SIGNOFF PASS
-  rma_port: 28 passed` and `SIGNOFF PASS meaux_rma: 31 passed`, with nothing open and
-  each record check passing.
-- Hand-off rebuilt on the 1.1 layouts: 0 of 444 judged timing rows failing,
-  16 of 16 crossing rows within 50 ps, LEF pins matching the GDS.
+- `rma_port`: SIGNOFF PASS, 27 checks; setup +38.8 ps at SS, hold +2.1 ps
+  at FF, IR drop 0.167%, mutants 29 of 30 and 18 of 20 in control
+  (`runs/excerpts/signoff_rma_port_run16.txt`).
+- `meaux_rma`: SIGNOFF PASS, 29 checks; setup +5.7 ps at SS, hold +3.6 ps
+  at FF, IR drop 1.21%, 119.8 mW, mutants 28 of 30 and 20 of 20 in control
+  (`runs/excerpts/signoff_meaux_rma_run16.txt`).
+- Own checks: 20 of 20 steps of `make signoff` passed, the link cases and
+  their fault case, the port's unit bench, flat timing in both modes at SS
+  and FF (worst setup +3.60 ps at SS, worst hold +7.07 ps at FF,
+  `runs/excerpts/flat_timing_run16.txt`), the clock report and the reset
+  race included.
 
-Release 1.1 is commit `4677330`, whose design, flow and check files are
-those of `b0fa30b`, on which the release runs above were made. Release 1.0
-is commit `f8bad5a`, signed off in run 13.
-It stays buildable from its commit: `git worktree add ../release-1.0 f8bad5a`
-and `make signoff` there, or `make signoff BASE_COMMIT=` in this checkout to
-build both levels from this checkout's sources with no ECO (that flow is
-release 1.0's plus the balance stage's later edit, `7ec7712`, and the 1.1
-RTL).
+Release 1.1 is commit `4677330`: release 1.0's layouts (`f8bad5a`, run 13)
+with a functional ECO at the top. Its base and ECO scripts
+(`flow/release.mk`, `flow/stages/change.tcl`, `flow/lib/netlist_patch.py`,
+`flow/reports/def_change.py`, `tools/release_eco.mk`) stay in the tree,
+outside the build and CI, and run at that commit: `git worktree add
+../release-1.1 4677330` and `make signoff` there.
 
 ## RTL freeze
 
 The RTL is frozen at commit `222f98b`. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-one change since is `2a073dc` (release 1.1), whose reason is the failing
-`make reset-race` on the frozen RTL; the partition's RTL is unchanged. The
-outlines are derived in `doc/plan.rst` (section 6.2) and their trials are
-recorded in run 10; the port band under the partition row, which lifts the
-row and the top's lower half by 2.16 um, in run 12:
+reason from a report, a review or a failing test, named in its commit. Two
+changes followed: `2a073dc` (release 1.1), whose reason is the failing
+`make reset-race` on the frozen RTL, and `81741fe`, the partition's link
+logic, whose reason is the four link cases above. The outlines are derived
+in `doc/plan.rst` (section 6.2) and their trials are recorded in run 10; the
+port band under the partition row, which lifts the row and the top's lower
+half by 2.16 um, in run 12:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
-| `rma_port` | 100.332 x 100.710 (10,104.4 um2, goal at most 10,300) | 99.252 x 99.630 |
+| `rma_port` | 100.602 x 100.710 (10,131.6 um2, goal at most 10,300) | 99.522 x 99.630 |
 | `meaux_rma` | 481.680 x 243.000 with the top-right 240.840 x 120.420 notched out (bounding box 117,048.2 um2, goal at most 118,000) | 480.600 x 242.460, notch's inner corner at (240.300, 122.040) |
 
 ## Targets and results
 
 The targets are the block implementation specification's. "Run" names the
-record in `runs/` or the check that made the figure. Run 15 is release 1.1
-on release 1.0's layouts with the ECO (commit `af944f2`, fixes to three
-checks' file lists after it, as above); its figures equal run 13's but
-for the top's hold in its last digit, the mutants (new tests since run 13)
-and the top's synthesized cells (the 1.1 RTL).
+record in `runs/` or the check that made the figure. Every figure below is
+run 16's, the record run of commit `5de76e8` (the layouts of both levels
+built from the RTL of `81741fe`), unless the row names another run.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +40.3 ps (every mode and corner met) | +7.4 ps (every mode and corner met); flat +2.82 ps | 15 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps | +1.4 ps (sign-off, partitions through their views; 1.426 ps against 1.436 in run 13); flat +6.89 ps at FF | 15 |
-| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | sdc check passes | 15 |
-| Outline | die area goals in the locked limits | 10,104.4 um2 of 10,300 | 117,048.2 um2 of 118,000 | 15 |
-| Utilization, placed | partitions 58%, top 52% | 57.8% | 50.0% of its core outside the partitions | 15 |
-| Channels between partitions | at most 10 um | -- | 8.10 um | 12 (same floorplan in 13 and 15) |
-| SLVT share | at most 25% of cells | 0.1% placed, 2.3% routed | 0.6% placed; 2.8% routed, whole design | 15 |
-| Skew within each domain | 100 ps | flat, see the top | flat, clk_core 72.7 ps, clk_evt 92.1 ps, clk_port 32.6 ps (SS, both modes) | 15 |
-| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | counted in the top's | flat, func SS: clk_core 478.7 ps, clk_port 485.2 ps, clk_evt 376.9 ps | 15 |
-| clk_core against clk_port at crossing registers | within 50 ps | worst pair 18.4 ps (`u_port1`, shift SS) over the four copies, both modes, SS and FF, flat | | 15 |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.125% VDD, 0.149% VSS | 1.46% VDD, 1.18% VSS; with the partition 1.59% and 1.33% (`make ir-split`) | 15 |
-| Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | 15 (bench) |
-| Requests per 1000 clk_port cycles | at least 1000 | 1000 | | 15 (bench) |
-| Fetch-hit latency | at most 10 clk_port cycles | 8 | | 15 (bench) |
-| Cells | estimates 23,000 per partition and 19,000 top, plan 25,297 and 44,461 own (`doc/plan.rst`, section 1) | 25,297 at depth 32 | 44,411 own in the 1.1 synthesis; the layout keeps release 1.0's 44,461 with the patch's one gate | 15 (`runs/signoff.csv`) |
-| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 15 |
-| Mutants | 26 of 30, 14 of 20 in control, with the design's own bench | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 | 15 |
-| DRC, LVS, routing | clean | clean | clean | 15 |
-| Electrical (slew, load, fanout, port buffers) | Liberty's and the SDC's limits, a buffer at each port | pass | pass, a buffer at each of the 2,072 network ports in the port band | 15 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | slack >= 0 | +38.8 ps (every mode and corner met) | +5.7 ps (every mode and corner met); flat +3.60 ps | 16 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps (FF) | +3.6 ps (FF; sign-off, partitions through their views); flat +7.07 ps at FF | 16 |
+| Port budgets (host 0.5, network 0.9, event 2.0, ring 5 ns) | in the SDC, from mean arrival | sdc check passes | sdc check passes | 16 |
+| Outline | die area goals in the locked limits | 10,131.6 um2 of 10,300 | 117,048.2 um2 of 118,000 | 16 |
+| Utilization, placed | partitions 58%, top 52% | 57.7% | 49.6% of its core outside the partitions | 16 (`make utilization-check`) |
+| Channels between partitions | at most 10 um | -- | 7.83 um | 16 (`make floorplan-check`) |
+| SLVT share | at most 25% of cells | 0.2% placed, 2.5% routed | 0.8% placed; 2.9% routed, 2.6% whole design | 16 (`make layout-checks`) |
+| Skew within each domain | 100 ps | flat, see the top | flat, clk_core 68.7 ps, clk_evt 61.0 ps, clk_port 45.2 ps (SS, both modes) | 16 (`make clock-report`) |
+| Insertion delay from clk_core pin | 600 ps core, 710 ps divided | counted in the top's | flat, func SS: clk_core 491.9 ps, clk_port 501.9 ps, clk_evt 372.5 ps | 16 (`make clock-report`) |
+| clk_core against clk_port at crossing registers | within 50 ps | worst pair 32.3 ps (`u_port1`, shift SS) over the four copies, both modes, SS and FF, flat | | 16 (`make clock-report`) |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.167% | 1.21% VDD, 1.07% VSS; with the partition 1.38% and 1.23% (`make ir-split`) | 16 |
+| Atomics per 1000 clk_core cycles | at least 1000 | 2000 | | 16 (bench) |
+| Requests per 1000 clk_port cycles | at least 1000 | 1000 | | 16 (bench) |
+| Fetch-hit latency | at most 10 clk_port cycles | 8 | | 16 (bench) |
+| Cells | estimates 23,000 per partition and 19,000 top, plan 25,396 and 44,411 own (`doc/plan.rst`, section 1) | 25,396 at depth 32 | 44,411 own | 16 (`runs/signoff.csv`) |
+| Bench, gate-level runs, coverage | pass, 90% lines and branches | pass; 99.6% lines, 99.5% branches | pass; 99.7% lines, 99.6% branches | 16 |
+| Mutants | 26 of 30, 14 of 20 in control, with the design's own bench | 29 of 30, 18 of 20 | 28 of 30, 20 of 20 | 16 |
+| DRC, LVS, routing | clean | clean | clean | 16 |
+| Electrical (slew, load, fanout, port buffers) | Liberty's and the SDC's limits, a buffer at each port | pass | pass, a buffer at each of the 2,072 network ports in the port band | 16 |
 
 ## Open items
 
-Nothing stands in `signoff/pending`: both levels sign off without an open
-item. What remains is listed below.
+`signoff/pending` holds no row: both levels passed sign-off in run 16. What remains is listed below.
 
-- **Hold of `scan_en` at the source.** The hand-off check times every port
-  budget from the clock's source as well. Counted so, `scan_en` in the
-  shift mode misses hold into `u_port0` by 4.47 ps at FF in flat timing
-  (run 13), where run 11 kept 94.2 ps. Run 14 traced the change to the top's
-  `scan_en` buffer tree, which since run 12 feeds `u_port0` through a branch
-  of its own, and found that the case cannot arise: counted from the source,
-  every `clk_core` input misses hold at the top's own registers by far more
-  (`scan_en` by 184.8 ps), and with the constraints' budgets flat timing
-  meets `scan_en` everywhere (+220.8 ps into `u_port0`). No ECO is needed
-  (`runs/14_scan_enable_hold.rst`, `doc/integration.rst` section 8.2).
-- **Surviving mutants.** Of release 1.0's nine survivors, three are now
-  caught by two cases of `+test=directed` (a partition's STATUS0 age bound
-  catches both ring-node mutants, and the same fence timed on all four ports
-  catches `idle` stuck at 1 on `u_port0`), and three are proved to change no
-  output (`make mutant-proofs`: the ingress credit sum at `rma_ingress`, the
-  data-phase load at `rma_issue`, and the data beat's bank at the top in
-  three parts, with data bits that no control reads held at zero, which
-  rests on reading the RTL). Three still survive: `rma_source_table.sv:140`
-  (the default source shows only for a crossbar entry of 32 or more, which
-  the top never returns), `rma_port_crossing.sv:111` (the bypass never
-  taken delays a single-beat request by one `clk_core` cycle, which no
-  figure or bound of the interface specification detects, and at the
-  partition level all four ports carry it), and `rma_source_table.sv:148`
-  (a bit of the valid count, which can matter only with more than 14
-  operations outside the ingress buffer, and a stalled host reached exactly
-  14). Sign-off does not read the proofs and still counts the proved
-  mutants as survivors (`runs/14_mutants.rst`). The same work found that
-  the credit rule's source-table term (`doc/interface.rst`, section 2.2)
-  never holds back a credit in any bench run, nor in a run with host memory
-  stalled.
+- **Release run.** `signoff run --release` was not run on run 16's
+  layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
+  record run of `make signoff`.
+- **Hand-off view of `net_peer_up`.** The port now reads `netN_peer_up` at
+  the pin before each edge, so the pin reaches the egress and ingress
+  registers through logic. `make handoff-check` on run 16's layouts finds the
+  partition's timing view of that pin 5.6 ps optimistic in setup against
+  flat timing at SS, in both modes and all four copies (8 of 444 judged
+  rows), against the check's 5.0 ps; flat timing gives the pin 411 ps or
+  more of setup slack. The other 436 judged rows pass. No change was made to
+  the view or the pin's logic.
+- **Capture into the ring synchronizers.** The shift constraints check no
+  hold into the D pins of the first stages of the ring synchronizers
+  (`u_ring_node.u_request_sync.stage` and `u_ring_node.u_ack_sync.stage`,
+  ten flops in the five nodes), which take data from the other clock. In
+  flat timing the top's `clk_ring` reaches its registers 80 to 250 ps
+  before `clk_core`, by mode and corner (run 16), so a capture cycle would
+  miss hold there.
+  Capture into those flops is stated as unsupported and a test program must
+  mask them, with the second stages behind them in multi-cycle capture
+  (`doc/integration.rst`, sections 5.4 and 6.4). Hold into them was not
+  repaired.
+- **Link cases not covered.** The random link drops of the bench's other
+  runs never hit a flit in flight, so the resend rule is exercised only by
+  the link cases and the unit bench's `link_drop` test. The bench checks
+  that no credit or flit follows an edge with `netN_peer_up` low by one
+  cycle, not the two cycles that interface section 2.1 states. One-cycle
+  drops in the middle of a put are not tested, because the bench's model
+  cannot take back a put once later requests to its words are queued.
+  `link_port_pulse` uses pulses of 0.5 to 3.5 `clk_core` cycles, shorter
+  than the least low time of integration section 3.1, and passes on every
+  pulse that a port takes.
+- **`rst_evt_n` least low time.** Integration section 3.1 gives five
+  `clk_core` cycles, from reading the event port's RTL; no run sampled a
+  shorter pulse.
+- **Surviving mutants.** Run 16 left three survivors in the partition
+  (`rma_source_table.sv:140`, `rma_port_crossing.sv:111`, `rma_issue.sv:454`)
+  and two at the top (`rma_issue.sv:454`, `rma_source_table.sv:148`).
+  `rma_source_table.sv:140`: the default source shows only for a crossbar
+  entry of 32 or more, which the top never returns.
+  `rma_port_crossing.sv:111`: the bypass never taken delays a single-beat
+  request by one `clk_core` cycle, which no figure or bound of the
+  interface specification detects. `rma_source_table.sv:148`: a bit of the
+  valid count, which can matter only with more than 14 operations outside
+  the ingress buffer, and a stalled host reached exactly 14. Both
+  `rma_issue.sv:454` survivors are proved to change no output (`make
+  mutant-proofs`: the data-phase load, and the data beat's bank in three
+  parts, with data bits that no control reads held at zero, which rests on
+  reading the RTL); sign-off does not read the proofs and counts them as
+  survivors (`runs/14_mutants.rst`). The credit rule's source-table term
+  (`doc/interface.rst`, section 2.2) never held back a credit in any
+  bench run, nor in a run with host memory stalled (run 14).
 - **Fences in the final database.** The finish stage writes the final
   database without fences, and the cells stay where the fences put them.
   With the fences kept, sign-off's legality check counts all 49 cells of
@@ -162,9 +167,7 @@ item. What remains is listed below.
   It stands in no pending row, because the final DEF carries no fence and
   nothing fails, and sign-off wants no row under which nothing fails;
   `make fence-case` (the router's, the open reader's and KLayout's checks
-  on the case) stands in for it. The ECO of
-  release 1.1 works on the routed database before the finish stage, which
-  keeps its fences, so its new cell was legalized against them.
+  on the case) stands in for it.
 - **Electrical rounds.** On run 12's layout the ECO's rounds took 454 slew
   and load faults to one or two, then moved between one and five for the
   last ten rounds, as buffers placed halfway on nets that go round the SRAMs
@@ -172,10 +175,11 @@ item. What remains is listed below.
   strongest buffer and routes them anew (run 12, and the same in run 13:
   one net, from 45 to 8 fF).
 - **Outline trials.** The trials that led to the top's floorplan, and the
-  ones that failed, are in run 10; the port band and the SRAM grid in run 12.
-- **Sizes.** The partition is 25,297 cells at the smallest accepted source
+  ones that failed, are in run 10; the port band and the SRAM grid in run 12;
+  the keep-out at the notch's inner corner in run 16.
+- **Sizes.** The partition is 25,396 cells at the smallest accepted source
   table depth, 10% over the specification's estimate of 23,000, and the top's
-  own logic is 44,461 cells against an estimate of 19,000 (run 11). The plan
+  own logic is 44,411 cells against an estimate of 19,000 (run 16). The plan
   takes these counts and gives their causes by unit (`doc/plan.rst`,
   section 1). Both are within sign-off's size check, whose ceiling is 1.5
   times the locked `cells`.
@@ -190,15 +194,6 @@ item. What remains is listed below.
   synchronizers, and no partial-cycle or metastable release is modelled. The
   check compares `clk_port_phase` with `u_port0`'s clk_port pin over 20
   cycles after each core reset (`runs/14_reset_race.rst`).
-- **Partial RTL proof in the partition.** Sign-off's `rtl` check of the
-  partition passes with the note that 29 of its 33,017 compare points
-  (`u_ingress.credits_out` and 26 more) rest on 20,000 random cycles, not
-  on a proof (run 15). No own proof of those points was run.
-- **Wires that the ECO's router moved.** The ECO routed again only the six
-  nets whose pins changed, but the detailed router, clearing the spacing of
-  their new wires, also rerouted 33 neighbouring nets. No cell of the base
-  moved and the clock tree is unchanged (sign-off's frozen check), and the
-  33 nets are listed by `make change-report` (`runs/15_release_1_1.rst`).
 
 ## Layout of the repository
 
@@ -206,10 +201,10 @@ item. What remains is listed below.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, reference model and partner models |
-| `tests/` | unit benches, own checks (four-state, scan shift, reset race, floorplan, utilization, clock report, flat timing, SLVT share, IR split, mutant proofs, fence case) and their test inputs in `tests/cases/` |
+| `tests/` | unit benches, link cases, own checks (four-state, scan shift, reset race, floorplan, utilization, clock report, flat timing, SLVT share, IR split, mutant proofs, fence case) and their test inputs in `tests/cases/` |
 | `model/` | Murphi models of the protocol and of the bank pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, by level; the release base and the functional ECO (`flow/release.mk`) |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, by level; release 1.1's base and functional ECO (`flow/release.mk`), outside the build |
 | `tools/` | the tools' make include, synthesis script, versions and log excerpts ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | plan, interface specification, integration datasheet, protocol models, design review |
@@ -225,12 +220,13 @@ missing. Every result is written under `build/`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, and the floorplan checks |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, the floorplan checks, the mutant proofs, the port's unit bench and the link cases with their fault case |
 | `make synth` | synthesis of both levels |
 | `make place`, `make route`, `make gds`, `make views` | the layout stages of both levels, and the partition's abstract and timing views |
-| `make signoff` | release 1.0 built from its commit in `build/base`, the partition taken from it and the top's ECO (`BASE_COMMIT=` builds both levels from this checkout instead), the whole sign-off of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and every own check below; it fails if any step failed |
-| `make release-base-check`, `make change-report`, `make equivalence-change` | the base and the partition against release 1.0's hashes, the cells and nets that the ECO changed, and the equivalence of the base's and the ECO's top netlists outside the changed end points, each check with its fault case (`-fault`) |
-| `make reset-race`, `make reset-race-fault` | the phase outputs after core resets with one synchronizer a cycle late, and the reset orders, on the RTL and both netlists; the fault case runs release 1.0's netlist |
+| `make signoff` | both levels built to GDS, the whole sign-off of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and every own check below; it fails if any step failed |
+| `make link-cases`, `make link-cases-fault` | the four network link cases in the top testbench, and the same cases on a copy of the RTL with release 1.1's link logic, where each must fail |
+| `make unit-port` | the port partition's unit bench |
+| `make reset-race`, `make reset-race-fault` | the phase outputs after core resets with one synchronizer a cycle late, and the reset orders, on the RTL and both netlists; the fault case runs a copy of the RTL whose phase registers leave reset as in release 1.0 |
 | `make mutant-proofs` | equivalence proofs of mutants that change no output, and the cases that must fail |
 | `make fence-case` | a fenced 26-cell layout in 16 variants, read by the router, the open reader and KLayout |
 | `make own-checks` | four-state reset run and scan shift through every chain |
