@@ -163,7 +163,7 @@ built from the RTL of `81741fe`), unless the row names another run.
   (tool: its placement check misplaces a region over row heights that have
   no row). OpenROAD's own `check_placement` gives the same verdicts when it
   reads the case's DEFs afresh. Sign-off 1.6d, run again on the case on
-  2026-12-22, still fails `gap_2_top_row` and `gap` and passes `full_rows`.
+  2026-12-23 (`--only placement`), still fails `gap_2_top_row` and `gap` and passes `full_rows`.
   It stands in no pending row, because the final DEF carries no fence and
   nothing fails, and sign-off wants no row under which nothing fails;
   `make fence-case` (the router's, the open reader's and KLayout's checks
