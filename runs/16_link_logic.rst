@@ -154,12 +154,19 @@ case and the mutant proofs. Figures:
   partition 2.48%, top's own cells 2.88%, design 2.63%.
 * IR split: VDD 1.21% + 0.17% = 1.38%, VSS 1.07% + 0.15% = 1.23%, of 3%.
 
-7 Not run
-=========
+7 Hand-off, and what was not run
+================================
 
-``signoff run --release`` was not run on these layouts. ``make handoff``
-and ``make handoff-check`` were run on trial B's build of the same commit,
-whose flow reports the record repeated, and not again in the clean clone;
-``handoff-check`` fails on 8 of 444 judged rows (the ``net_peer_up``
-input's view, integration datasheet, section 8.2), and its fault case on
-the crossbar input is missed for the same reason.
+``signoff run --release`` was not run on these layouts.
+
+After the record run, ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-fault`` ran in the same clone on its layouts (they are not
+steps of ``make signoff``). ``make handoff`` passed (crossing 16 of 16 rows
+within 50 ps, 21 files, 7 of them marked as estimates). ``handoff-check``
+failed on 8 of 444 judged rows, the ``net_peer_up`` input's view (integration
+datasheet, section 8.2), and make stopped there; ``make handoff-pins``, run on its own, found every
+LEF pin matching its GDS (1,030 pins of the partition, 3,425 of the top).
+In ``make handoff-check-fault`` the timing faults were all caught but the
+crossbar case, whose expected count of four failing rows the same eight rows
+upset, and make stopped there; ``make handoff-pins-fault`` and ``make
+handoff-crossing-fault``, run on their own, caught every fault.
