@@ -102,6 +102,12 @@ built from the RTL of `81741fe`), unless the row names another run.
 - **Release run.** `signoff run --release` was not run on run 16's
   layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
   record run of `make signoff`.
+- **CI time.** The specification aims CI at 20 minutes. `make ci` takes
+  far longer: in a clean clone of `812ce25` the partition's sign-off
+  function checks alone took 64 minutes, most of it the bench's compile and
+  the mutants. That run was stopped in the top's function checks; the
+  other steps of `make ci` passed in a second clean clone, and the top's
+  function checks passed in run 16's whole sign-off.
 - **Hand-off view of `net_peer_up`.** The port now reads `netN_peer_up` at
   the pin before each edge, so the pin reaches the egress and ingress
   registers through logic. `make handoff-check` on run 16's layouts finds the
