@@ -97,7 +97,10 @@ built from the RTL of `81741fe`), unless the row names another run.
 
 ## Open items
 
-`signoff/pending` holds no row: both levels passed sign-off in run 16. What remains is listed below.
+Both levels passed sign-off in run 16, so `signoff/pending` holds no
+sign-off row. It holds the project's own misses, each with its figure:
+the hand-off timing check, capture into the ring synchronizers and CI's
+time. What remains is listed below.
 
 - **Release run.** `signoff run --release` was not run on run 16's
   layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
