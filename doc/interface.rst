@@ -381,7 +381,9 @@ Address  Name       Access  Contents
 
 STATUS0 and STATUS1 are snapshots taken in the clk_core domain and carried to
 clk_ring through synchronizers. A snapshot is at most 16 clk_ring cycles old
-when read. While ``rst_core_n`` is low, a read returns the last snapshot taken
+when read. A STATUS read that a node takes before the sixth clk_ring edge
+after ``rst_ring_n`` rises may return the last snapshot taken before the ring
+reset. While ``rst_core_n`` is low, a read returns the last snapshot taken
 before the reset. Counters wrap at 2^32 and are cleared by ``rst_core_n``.
 
 8 Scan

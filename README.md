@@ -10,22 +10,14 @@ hardened port partition, `rma_port`.
 
 ![Top level after routing (run 16): SRAM columns upper left, crossbar band and strip with the keep-out at the notch's inner corner, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
 
-**Run 16: both levels laid out anew from the RTL with the port's link logic mended: SIGNOFF PASS at both levels, and every own check of `make signoff` passed.** Release 1.1 broke the network link's rules in four
-cases: a response flit driven into a link drop was lost, a credit granted
-just before a one-cycle drop of `netN_peer_up` was counted by the transport
-block alone, a credit sampled while the port's own `netN_link_up` was low
-was counted, and the egress credit count wrapped at 256. The port now judges
-each credit and flit by the link state at the edge that sampled it, keeps a
-response until its flits crossed, and counts egress credits in 16 bits
-(`81741fe`; `doc/interface.rst`, sections 2.1 and 2.3). Each case has its own
-test (`make link-cases`), which fails on release 1.1's link logic
-(`make link-cases-fault`) and passes on the RTL. The partition grew by one
-column of sites, so release 1.0's top could no longer take it, and both
-levels were laid out from the RTL; the top's cells keep off a box at the
-notch's inner corner, where the router did not close without it
-(`5de76e8`). Capture into the ring synchronizers' first stages is stated as
-unsupported and masked by the test program (`doc/integration.rst`, section
-5.4); see the open items.
+**Both levels are laid out from the RTL of `81741fe` with the floorplan of
+`5de76e8` and pass sign-off: SIGNOFF PASS at both levels in run 16, and every
+own check of `make signoff` passed.** The network link's rules, for credits
+and flits around a drop of `netN_peer_up`, a port reset and the egress credit
+count, are stated in `doc/interface.rst`, sections 2.1 and 2.3, and each has
+its own test (`make link-cases`). Capture into the ring synchronizers' first
+stages is unsupported and masked by the test program (`doc/integration.rst`,
+section 5.4); see the open items.
 
 Run 16 (`runs/16_link_logic.rst`) is `make signoff
 SIGNOFF_FLAGS="--record -j 14" THREADS=8` in a clean clone of `5de76e8`,
@@ -56,7 +48,7 @@ The RTL is frozen at commit `222f98b`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 changes followed: `2a073dc` (release 1.1), whose reason is the failing
 `make reset-race` on the frozen RTL, and `81741fe`, the partition's link
-logic, whose reason is the four link cases above. The outlines are derived
+logic, whose reason is the four link cases of `make link-cases`. The outlines are derived
 in `doc/plan.rst` (section 6.2) and their trials are recorded in run 10; the
 port band under the partition row, which lifts the row and the top's lower
 half by 2.16 um, in run 12:
