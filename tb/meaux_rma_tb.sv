@@ -3180,6 +3180,38 @@ module meaux_rma_tb;
   // Run
   // =========================================================================
 
+  // Each test runs in an initial process of its own, which the run below
+  // starts by number and waits for. The tasks that a process calls are
+  // expanded into its code, so a single process holding every test compiled
+  // to one function of about 276,000 lines of C++, which took over half an
+  // hour to compile; split by test, the bench compiles in about a minute.
+  int test_start = 0;
+  int test_done  = 0;
+
+`define TEST_PROCESS(NUMBER, TEST) \
+  initial forever begin \
+    wait (test_start == NUMBER); \
+    TEST(); \
+    test_done = NUMBER; \
+    wait (test_start != NUMBER); \
+  end
+
+  `TEST_PROCESS(1, test_basic)
+  `TEST_PROCESS(2, test_workload)
+  `TEST_PROCESS(3, test_random)
+  `TEST_PROCESS(4, test_review)
+  `TEST_PROCESS(5, test_resets)
+  `TEST_PROCESS(6, test_sweep)
+  `TEST_PROCESS(7, test_ring)
+  `TEST_PROCESS(8, test_directed)
+  `TEST_PROCESS(9, test_scan)
+  `TEST_PROCESS(10, test_phase_race)
+  `TEST_PROCESS(11, test_reset_order)
+  `TEST_PROCESS(12, test_link_drop_response)
+  `TEST_PROCESS(13, test_link_short_drop)
+  `TEST_PROCESS(14, test_link_port_pulse)
+  `TEST_PROCESS(15, test_link_credit_depth)
+
   initial begin
     model = new();
     $timeformat(-9, 3, " ns", 0);
@@ -3203,25 +3235,31 @@ module meaux_rma_tb;
           names.push_back(test_name.substr(start, i - 1));
           start = i + 1;
         end
-      foreach (names[n])
+      foreach (names[n]) begin
+        int number;
         case (names[n])
-          "basic":              test_basic();
-          "workload":           test_workload();
-          "random":             test_random();
-          "review":             test_review();
-          "resets":             test_resets();
-          "sweep":              test_sweep();
-          "ring":               test_ring();
-          "directed":           test_directed();
-          "scan":               test_scan();
-          "phase_race":         test_phase_race();
-          "reset_order":        test_reset_order();
-          "link_drop_response": test_link_drop_response();
-          "link_short_drop":    test_link_short_drop();
-          "link_port_pulse":    test_link_port_pulse();
-          "link_credit_depth":  test_link_credit_depth();
+          "basic":              number = 1;
+          "workload":           number = 2;
+          "random":             number = 3;
+          "review":             number = 4;
+          "resets":             number = 5;
+          "sweep":              number = 6;
+          "ring":               number = 7;
+          "directed":           number = 8;
+          "scan":               number = 9;
+          "phase_race":         number = 10;
+          "reset_order":        number = 11;
+          "link_drop_response": number = 12;
+          "link_short_drop":    number = 13;
+          "link_port_pulse":    number = 14;
+          "link_credit_depth":  number = 15;
           default:              fatal($sformatf("unknown test %s", names[n]));
         endcase
+        test_start = number;
+        wait (test_done == number);
+        test_start = 0;
+        test_done = 0;
+      end
     end
     finish_run(1);
   end
