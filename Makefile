@@ -83,16 +83,33 @@ signoff-meaux_rma: $(foreach file,synth/meaux_rma.v 6_final.def 6_final.gds,$(BU
 # ---------------------------------------------------------------------------
 
 CI_CHECKS    := lock,design,bench,coverage,mutants
-CI_STEPS     := ci-function-rma_port ci-function-meaux_rma ci-place-rma_port \
-                ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan \
-                mutant-proofs unit-port link-cases link-cases-fault
+# Four lanes run side by side, the steps of each in turn. Each step's output
+# goes to its own log, and the logs are printed in this order at the end.
+CI_LANES     := "ci-function-rma_port" \
+                "ci-function-meaux_rma" \
+                "ci-place-rma_port ci-equivalence-rma_port ci-early-rma_port ci-early-meaux_rma ci-floorplan" \
+                "mutant-proofs unit-port link-cases link-cases-fault"
+CI_STEPS     := $(subst ",,$(CI_LANES))
+CI_LOGS      := $(BUILD)/ci
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@pass=0; fail=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	for lane in $(CI_LANES); do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      echo "$$verdict $$step, $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$step.verdict; \
+	    done ) & \
+	done; \
+	wait; \
+	pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "PASS $$step"; \
-	  else fail=$$((fail + 1)); echo "FAIL $$step"; fi; \
+	  echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+	done; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.verdict ]; then cat $(CI_LOGS)/$$step.verdict; else echo "FAIL $$step, no verdict" ; fi; \
+	  if grep -q '^PASS ' $(CI_LOGS)/$$step.verdict 2>/dev/null; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
