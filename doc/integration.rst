@@ -943,8 +943,8 @@ Release                       ``signoff run --release`` was not run on the run-1
 ============================  ============================================================
 
 No sign-off check is open at either level in run 16. ``signoff/pending``
-holds the project's own misses: the hand-off timing check (section 8.2),
-capture into the ring synchronizers (section 5.4) and the time of CI.
+holds the project's own misses: the hand-off timing check (section 8.2)
+and capture into the ring synchronizers (section 5.4).
 
 8.2 Hand-off views
 ------------------

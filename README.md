@@ -91,18 +91,12 @@ built from the RTL of `81741fe`), unless the row names another run.
 
 Both levels passed sign-off in run 16, so `signoff/pending` holds no
 sign-off row. It holds the project's own misses, each with its figure:
-the hand-off timing check, capture into the ring synchronizers and CI's
-time. What remains is listed below.
+the hand-off timing check and capture into the ring synchronizers. What
+remains is listed below.
 
 - **Release run.** `signoff run --release` was not run on run 16's
   layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
   record run of `make signoff`.
-- **CI time.** The specification aims CI at 20 minutes. `make ci` takes
-  far longer: in a clean clone of `812ce25` the partition's sign-off
-  function checks alone took 64 minutes, most of it the bench's compile and
-  the mutants. That run was stopped in the top's function checks; the
-  other steps of `make ci` passed in a second clean clone, and the top's
-  function checks passed in run 16's whole sign-off.
 - **Hand-off view of `net_peer_up`.** The port now reads `netN_peer_up` at
   the pin before each edge, so the pin reaches the egress and ingress
   registers through logic. `make handoff-check` on run 16's layouts finds the
@@ -221,7 +215,7 @@ missing. Every result is written under `build/`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, the floorplan checks, the mutant proofs, the port's unit bench and the link cases with their fault case |
+| `make ci` | the test command, run by `.ci/run`, in four lanes side by side (`.ci/run` in a clean clone of `a434831`, with an empty HOME: 9 min 33 s, every step passing): sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, the floorplan checks, the mutant proofs, the port's unit bench and the link cases with their fault case |
 | `make synth` | synthesis of both levels |
 | `make place`, `make route`, `make gds`, `make views` | the layout stages of both levels, and the partition's abstract and timing views |
 | `make signoff` | both levels built to GDS, the whole sign-off of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and every own check below; it fails if any step failed |
