@@ -1042,7 +1042,12 @@ failing rows are the partition's ``net_peer_up`` input in all four copies in
 both modes at SS, where the views are 5.6 ps optimistic in setup against the
 limit of 5 ps. The pin reaches the ingress and egress registers through the
 logic that stops credits and flits after a link drop, and flat timing gives
-it at least 411 ps of setup slack. The least and largest differences of the
+it at least 411 ps of setup slack. The difference stands in the partition
+alone: ``make view-probe`` sets the pin and ``clk_port`` to 20 ps
+transition at SS, and static timing gives the path from the rising pin to
+``u_egress.credits[8]`` a setup constraint of 938.41 ps, where the view
+written in the same session holds 932.82 ps; with every derate at 1 the two
+are 876.66 and 871.33 ps. The least and largest differences of the
 judged rows, views less flat, are listed below in ps.
 
 ======  ======  ==============  ==============  ===========

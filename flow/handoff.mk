@@ -295,3 +295,23 @@ handoff-crossing-fault: $(HANDOFF_WORK)/clock/clock_func_SS.rpt flow/handoff/cro
 	$(PYTHON_EXE) flow/handoff/crossing.py --report $(CROSSING_FAULTS)/over.out $(CROSSING_FAULTS)/over.rpt
 	grep -q "^crossing meaux_rma: FAIL" $(CROSSING_FAULTS)/over.out || { echo "missed: pair over the limit"; exit 1; }
 	@echo "caught: pair over the limit called a pass"
+
+# ---------------------------------------------------------------------------
+# Measurement
+# ---------------------------------------------------------------------------
+
+# One input's setup check in the partition alone, static timing against the
+# view written in the same session (flow/handoff/view_probe.tcl). It prints
+# figures and judges nothing.
+PROBE_PIN        ?= net_peer_up
+PROBE_ENDPOINT   ?= u_egress.credits[8]$$_SDFF_PP0_/D
+PROBE_TRANSITION ?= 20
+.PHONY: view-probe
+view-probe: $(PORT_LAYOUT) flow/handoff/view_probe.tcl $(VIEW_SDC)
+	$(call layouts_present,$(call handoff_layouts,rma_port))
+	@rm -rf $(HANDOFF_CHECKS)/view_probe && mkdir -p $(HANDOFF_CHECKS)/view_probe
+	@$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=SS PROBE_PIN=$(PROBE_PIN) \
+	  PROBE_ENDPOINT='$(PROBE_ENDPOINT)' PROBE_TRANSITION=$(PROBE_TRANSITION) PROBE_DIR=$(HANDOFF_CHECKS)/view_probe \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/view_probe.tcl \
+	  $(call logged,$(HANDOFF_CHECKS)/view_probe/probe.log)
+	@grep '^probe ' $(HANDOFF_CHECKS)/view_probe/probe.log

@@ -97,14 +97,22 @@ remains is listed below.
 - **Release run.** `signoff run --release` was not run on run 16's
   layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
   record run of `make signoff`.
-- **Hand-off view of `net_peer_up`.** The port now reads `netN_peer_up` at
+- **Hand-off view of `net_peer_up`.** The port reads `netN_peer_up` at
   the pin before each edge, so the pin reaches the egress and ingress
   registers through logic. `make handoff-check` on run 16's layouts finds the
   partition's timing view of that pin 5.6 ps optimistic in setup against
   flat timing at SS, in both modes and all four copies (8 of 444 judged
   rows), against the check's 5.0 ps; flat timing gives the pin 411 ps or
-  more of setup slack. The other 436 judged rows pass. No change was made to
-  the view or the pin's logic.
+  more of setup slack. The other 436 judged rows pass. The difference lies
+  in the view writer: `make view-probe` (the partition alone at SS, with
+  the pin and `clk_port` at 20 ps transition, on layouts that `make`
+  rebuilt from `a2b8e03`, whose `make handoff-check` gave run 16's figures)
+  gives the path from the
+  rising pin to `u_egress.credits[8]` a setup constraint of 938.41 ps in
+  static timing, where the view written in the same session holds 932.82 ps
+  at that point of its table, 5.59 ps less; with every derate at 1 the
+  figures are 876.66 and 871.33 ps. What in the writer makes the difference
+  was not found, and no change was made to the view or the pin's logic.
 - **Capture into the ring synchronizers.** The shift constraints check no
   hold into the D pins of the first stages of the ring synchronizers
   (`u_ring_node.u_request_sync.stage` and `u_ring_node.u_ack_sync.stage`,
@@ -230,6 +238,7 @@ missing. Every result is written under `build/`.
 | `make floorplan-check`, `make utilization-check` | floorplan, scan and utilization targets, each with its fault case |
 | `make unit-bank`, `make unit-bank-fault` | the bank unit bench, with the review cases R18 to R20, and those cases on faulty copies |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes, the crossing report), read from the layouts in `build/`; `make handoff-check` compares the views' timing with flat timing and the LEF pins with the GDS, `make handoff-check-fault` shows those checks failing on their fault cases |
+| `make view-probe` | a measurement that judges nothing: one partition input's setup constraint in static timing beside the timing view written in the same session, with the constraints' derates and with every derate at 1 (`PROBE_PIN`, `PROBE_ENDPOINT`, `PROBE_TRANSITION`; `net_peer_up` by default) |
 | `make model` | the protocol models, outside CI |
 
 The sign-off command `signoff` is a tool the project needs; the project
