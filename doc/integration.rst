@@ -938,11 +938,13 @@ Own checks, run 16            every step of ``make signoff`` passed: reset race,
                               port unit benches, the link cases, the fence case and
                               the mutant proofs, each with its fault case where it has
                               one
-Release                       ``signoff run --release`` was not run on the run-16
-                              layouts
+Record and release, run 17    ``make signoff`` in a clean clone of ``a2b8e03`` rebuilt
+                              the same layouts and repeated every sign-off figure above;
+                              ``signoff run --release`` on them gave SIGNOFF PASS, 28
+                              checks in the partition and 30 at the top
 ============================  ============================================================
 
-No sign-off check is open at either level in run 16. ``signoff/pending``
+No sign-off check is open at either level in runs 16 and 17. ``signoff/pending``
 holds the project's own misses: the hand-off timing check (section 8.2)
 and capture into the ring synchronizers (section 5.4).
 
@@ -1035,7 +1037,7 @@ timing is. In this comparison flat timing met the reset inputs. The top's own ti
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
 
-On the run-16 layouts ``make handoff`` passed, and ``make handoff-check``
+On the run-16 layouts, and again on run 17's, ``make handoff`` passed, and ``make handoff-check``
 failed on 8 of 444 judged rows, with 56 rows not judged. Every pin of both
 LEFs matches its GDS (1,030 pins of the partition, 3,425 of the top). The
 failing rows are the partition's ``net_peer_up`` input in all four copies in

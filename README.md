@@ -11,8 +11,9 @@ hardened port partition, `rma_port`.
 ![Top level after routing (run 16): SRAM columns upper left, crossbar band and strip with the keep-out at the notch's inner corner, the four partitions along the bottom on the port band](doc/images/meaux_rma_route.png)
 
 **Both levels are laid out from the RTL of `81741fe` with the floorplan of
-`5de76e8` and pass sign-off: SIGNOFF PASS at both levels in run 16, and every
-own check of `make signoff` passed.** The network link's rules, for credits
+`5de76e8` and pass sign-off: SIGNOFF PASS at both levels in runs 16 and 17,
+the release bars passed in run 17, and every own check of `make signoff`
+passed.** The network link's rules, for credits
 and flits around a drop of `netN_peer_up`, a port reset and the egress credit
 count, are stated in `doc/interface.rst`, sections 2.1 and 2.3, and each has
 its own test (`make link-cases`). Capture into the ring synchronizers' first
@@ -34,6 +35,16 @@ with the figures recorded in `runs/signoff.csv` (committed with this README):
   and FF (worst setup +3.60 ps at SS, worst hold +7.07 ps at FF,
   `runs/excerpts/flat_timing_run16.txt`), the clock report and the reset
   race included.
+
+Run 17 (`runs/17_bench_ci.rst`) is the same command in a clean clone of
+`a2b8e03`, whose bench runs each test in a process of its own. It rebuilt
+the same layouts and gave run 16's figures to the last digit, SIGNOFF PASS
+at both levels and 20 of 20 own steps, in 89 minutes
+(`runs/excerpts/signoff_rma_port_run17.txt`,
+`runs/excerpts/signoff_meaux_rma_run17.txt`). `signoff run --release` on
+those layouts gave SIGNOFF PASS at both levels, 28 checks for `rma_port`
+and 30 for `meaux_rma` (`runs/excerpts/release_rma_port_run17.txt`,
+`runs/excerpts/release_meaux_rma_run17.txt`).
 
 Release 1.1 is commit `4677330`: release 1.0's layouts (`f8bad5a`, run 13)
 with a functional ECO at the top. Its base and ECO scripts
@@ -63,7 +74,8 @@ half by 2.16 um, in run 12:
 The targets are the block implementation specification's. "Run" names the
 record in `runs/` or the check that made the figure. Every figure below is
 run 16's, the record run of commit `5de76e8` (the layouts of both levels
-built from the RTL of `81741fe`), unless the row names another run.
+built from the RTL of `81741fe`), unless the row names another run. Run 17, of `a2b8e03`, repeated every sign-off
+figure of run 16 to the last digit.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
@@ -89,14 +101,11 @@ built from the RTL of `81741fe`), unless the row names another run.
 
 ## Open items
 
-Both levels passed sign-off in run 16, so `signoff/pending` holds no
-sign-off row. It holds the project's own misses, each with its figure:
+Both levels passed sign-off in runs 16 and 17, and the release bars in
+run 17, so `signoff/pending` holds no sign-off row. It holds the project's own misses, each with its figure:
 the hand-off timing check and capture into the ring synchronizers. What
 remains is listed below.
 
-- **Release run.** `signoff run --release` was not run on run 16's
-  layouts; release 1.1 (`4677330`) is the last release run. Run 16 is the
-  record run of `make signoff`.
 - **Hand-off view of `net_peer_up`.** The port reads `netN_peer_up` at
   the pin before each edge, so the pin reaches the egress and ingress
   registers through logic. `make handoff-check` on run 16's layouts finds the
