@@ -203,8 +203,8 @@ handoff: $(HANDOFF)/manifest.txt
 # Checks
 # ---------------------------------------------------------------------------
 
-handoff-check: handoff-timing handoff-pins
-handoff-check-fault: handoff-timing-fault handoff-pins-fault handoff-crossing-fault
+handoff-check: handoff-timing handoff-pins handoff-arcs
+handoff-check-fault: handoff-timing-fault handoff-pins-fault handoff-crossing-fault handoff-arcs-fault
 
 # Timing on the views against flat timing
 # Each mode and corner is timed four times: on the partition's views and
@@ -283,6 +283,40 @@ handoff-pins-fault: $(HANDOFF_PORT)/rma_port.lef $(HANDOFF_PORT)/rma_port.gds te
 	  grep -Fq "$$pattern" $(PIN_FAULTS)/$$case.rpt || { echo "missed: $$case, no line '$$pattern'"; exit 1; }; \
 	  echo "caught: $$case"; \
 	done < $(PIN_FAULTS)/expected
+
+# Cells whose timing the views would miss: an arc from one output of a cell
+# to another (tests/handoff_arcs.py). The top's netlist holds the partition,
+# whose own view is read for it.
+handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --lib ,$(2)) --report $(3)
+
+handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) $(HANDOFF_PORT)/rma_port_SS.lib tests/handoff_arcs.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	for level in $(BLOCKS); do \
+	  $(call handoff_arcs,$(HANDOFF)/$$level/$$level.v,$(CELL_LIBS) $(SRAM_LIBS) \
+	    $$([ $$level = rma_port ] || echo $(HANDOFF_PORT)/rma_port_SS.lib),$(HANDOFF_CHECKS)/arcs_$$level.rpt) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# A netlist with FAx1, one with a cell in no Liberty file and one with no
+# instance must fail by name; a plain one must pass.
+ARC_FAULTS       := $(HANDOFF_CHECKS)/arc_fault
+ARC_FAULT_LIBS   := $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+handoff-arcs-fault: tests/handoff_arcs.py $(wildcard tests/cases/handoff_arcs/*.v)
+	@rm -rf $(ARC_FAULTS) && mkdir -p $(ARC_FAULTS)
+	@for case in adder:"FAIL FAx1_ASAP7_75t_R: 1 instances, arcs from an output to an output (CON to SN)" \
+	             unknown:"FAIL NO_SUCH_CELL_ASAP7_75t_R: 1 instances, in no Liberty file read" \
+	             empty:"FAIL, not judged: tests/cases/handoff_arcs/empty.v: no cell instance read"; do \
+	  name=$${case%%:*}; line=$${case#*:}; \
+	  if $(call handoff_arcs,tests/cases/handoff_arcs/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.rpt) > /dev/null; then \
+	    echo "missed: $$name passed"; exit 1; fi; \
+	  grep -Fq "$$line" $(ARC_FAULTS)/$$name.rpt || { echo "missed: $$name, no line '$$line'"; exit 1; }; \
+	  echo "caught: $$name"; \
+	done
+	$(call handoff_arcs,tests/cases/handoff_arcs/plain.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/plain.rpt) > /dev/null \
+	  || { echo "plain netlist failed"; cat $(ARC_FAULTS)/plain.rpt; exit 1; }
+	@echo "passed: plain"
 
 # The crossing report must refuse a clock report without its crossing rows,
 # and fail a pair over the limit that its report calls a pass.
