@@ -285,38 +285,58 @@ handoff-pins-fault: $(HANDOFF_PORT)/rma_port.lef $(HANDOFF_PORT)/rma_port.gds te
 	done < $(PIN_FAULTS)/expected
 
 # Cells whose timing the views would miss: an arc from one output of a cell
-# to another (tests/handoff_arcs.py). The top's netlist holds the partition,
-# whose own view is read for it.
-handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --lib ,$(2)) --report $(3)
+# to another, on a path from an input or to an output (tests/handoff_arcs.py).
+# The top's netlist holds the partition, whose own view is read for it. At
+# the top, the reset inputs start no cone: the constraints bound them with
+# set_max_delay -ignore_clock_latency, so no view times them and flat timing
+# is their basis (doc/integration.rst, section 8.2); nor does scan_mode,
+# which each mode holds by case analysis.
+handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --lib ,$(2)) --report $(3) $(4)
+ARC_RESET_REASON := a reset input, bounded with set_max_delay -ignore_clock_latency and timed flat
+ARC_EXEMPT_meaux_rma := $(foreach port,rst_core_n rst_port_n rst_evt_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)') \
+                        --exempt 'scan_mode=held by case analysis in both modes'
+ARC_EXEMPT_rma_port  :=
 
 handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) $(HANDOFF_PORT)/rma_port_SS.lib tests/handoff_arcs.py
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
-	for level in $(BLOCKS); do \
-	  $(call handoff_arcs,$(HANDOFF)/$$level/$$level.v,$(CELL_LIBS) $(SRAM_LIBS) \
-	    $$([ $$level = rma_port ] || echo $(HANDOFF_PORT)/rma_port_SS.lib),$(HANDOFF_CHECKS)/arcs_$$level.rpt) \
-	    || failed=$$((failed + 1)); \
-	done; \
+	$(call handoff_arcs,$(HANDOFF_PORT)/rma_port.v,$(CELL_LIBS) $(SRAM_LIBS),$(HANDOFF_CHECKS)/arcs_rma_port.rpt, \
+	  $(ARC_EXEMPT_rma_port)) || failed=$$((failed + 1)); \
+	$(call handoff_arcs,$(HANDOFF_TOP)/meaux_rma.v,$(CELL_LIBS) $(SRAM_LIBS) $(HANDOFF_PORT)/rma_port_SS.lib, \
+	  $(HANDOFF_CHECKS)/arcs_meaux_rma.rpt,$(ARC_EXEMPT_meaux_rma)) || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
-# A netlist with FAx1, one with a cell in no Liberty file and one with no
-# instance must fail by name; a plain one must pass.
+# Each bad netlist must fail by name, and each good one pass: FAx1 on a
+# path from the inputs, a cell in no Liberty file, no instance, a
+# concatenation on a logic cell, and FAx1 on a path from a reset input that
+# is not exempt, must fail; FAx1 between registers alone, the same reset
+# case with the reset exempt, and a plain netlist must pass.
 ARC_FAULTS       := $(HANDOFF_CHECKS)/arc_fault
-ARC_FAULT_LIBS   := $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-handoff-arcs-fault: tests/handoff_arcs.py $(wildcard tests/cases/handoff_arcs/*.v)
+ARC_FAULT_LIBS   := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+                      AO_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))
+ARC_CASES        := tests/cases/handoff_arcs
+handoff-arcs-fault: tests/handoff_arcs.py $(wildcard $(ARC_CASES)/*.v)
 	@rm -rf $(ARC_FAULTS) && mkdir -p $(ARC_FAULTS)
-	@for case in adder:"FAIL FAx1_ASAP7_75t_R: 1 instances, arcs from an output to an output (CON to SN)" \
-	             unknown:"FAIL NO_SUCH_CELL_ASAP7_75t_R: 1 instances, in no Liberty file read" \
-	             empty:"FAIL, not judged: tests/cases/handoff_arcs/empty.v: no cell instance read"; do \
-	  name=$${case%%:*}; line=$${case#*:}; \
-	  if $(call handoff_arcs,tests/cases/handoff_arcs/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.rpt) > /dev/null; then \
+	@for case in "adder|FAIL FAx1_ASAP7_75t_R: 1 instances on paths from an input or to an output" \
+	             "unknown|FAIL NO_SUCH_CELL_ASAP7_75t_R: 1 instances, in no Liberty file read" \
+	             "empty|FAIL, not judged: $(ARC_CASES)/empty.v: no cell instance read" \
+	             "concatenation|FAIL, not judged: connections not traced on cells with combinational arcs: u_and" \
+	             "reset|FAIL FAx1_ASAP7_75t_R: 1 instances on paths from an input or to an output"; do \
+	  name=$${case%%|*}; line=$${case#*|}; \
+	  if $(call handoff_arcs,$(ARC_CASES)/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.rpt) > /dev/null; then \
 	    echo "missed: $$name passed"; exit 1; fi; \
 	  grep -Fq "$$line" $(ARC_FAULTS)/$$name.rpt || { echo "missed: $$name, no line '$$line'"; exit 1; }; \
 	  echo "caught: $$name"; \
 	done
-	$(call handoff_arcs,tests/cases/handoff_arcs/plain.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/plain.rpt) > /dev/null \
-	  || { echo "plain netlist failed"; cat $(ARC_FAULTS)/plain.rpt; exit 1; }
-	@echo "passed: plain"
+	@for case in "internal||register to register only: FAx1_ASAP7_75t_R, 1 instances" \
+	             "reset|--exempt rst_n=reset|from exempt inputs only: FAx1_ASAP7_75t_R, 1 instances" \
+	             "plain||PASS, 1 instances"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; line=$${rest#*|}; \
+	  $(call handoff_arcs,$(ARC_CASES)/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.pass.rpt,$$options) > /dev/null \
+	    || { echo "wrongly failed: $$name $$options"; cat $(ARC_FAULTS)/$$name.pass.rpt; exit 1; }; \
+	  grep -Fq "$$line" $(ARC_FAULTS)/$$name.pass.rpt || { echo "missed: $$name, no line '$$line'"; exit 1; }; \
+	  echo "passed: $$name $$options"; \
+	done
 
 # The crossing report must refuse a clock report without its crossing rows,
 # and fail a pair over the limit that its report calls a pass.

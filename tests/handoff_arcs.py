@@ -6,11 +6,21 @@
 # The timing-view writer follows no timing arc from one output pin of a cell
 # to another output pin of the same cell. A path that runs through such an
 # arc (FAx1's CON to SN) is left out of the view, and the view is optimistic
-# wherever that path is the worst. This check reads the cells of a netlist
-# and the Liberty files, and fails when a cell that the netlist uses has an
-# arc whose related pin is one of its own outputs. It fails too when a cell
-# is found in no Liberty file, when a Liberty file holds no cell, or when a
-# netlist holds no instance, since such a netlist cannot be judged.
+# wherever that path is the worst. A view holds the paths from the inputs
+# to the registers and outputs and from the registers to the outputs, so
+# this check traces the netlist's combinational cones: forward from every
+# input through the cells' combinational arcs, and backward from every
+# output. It fails when a cell with an arc from an output to an output lies
+# in either cone, and lists those that lie outside both, whose paths run
+# from register to register and are no part of a view. It also fails, as
+# not judged, when a cell is in no Liberty file, a Liberty file holds no
+# cell, the netlist holds no instance, or a connection it cannot trace
+# (a concatenation or an assignment) meets a cell with a combinational arc.
+#
+# An input named with --exempt starts no cone, with the reason given beside
+# it: an input that the view cannot time in any case (a reset input bounded
+# with set_max_delay -ignore_clock_latency) or that every mode holds by
+# case analysis. The cells reached from exempt inputs alone are listed.
 
 import argparse
 import gzip
@@ -29,28 +39,45 @@ class CheckError(Exception):
 
 COMMENT = re.compile(r"/\*.*?\*/", re.S)
 # A group's opening, a closing brace, or one of the two attributes read here
-TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\})|\b(direction|related_pin)\s*:\s*"?([^";]*?)"?\s*;')
+TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\})|\b(direction|related_pin|timing_type)\s*:\s*"?([^";]*?)"?\s*;')
+# Timing types of arcs that carry a signal through a cell; the others are
+# clock-to-output arcs, which start a path, or checks, which end one.
+PROPAGATING = ("combinational", "combinational_rise", "combinational_fall", "three_state_enable",
+               "three_state_disable", "three_state_enable_rise", "three_state_enable_fall",
+               "three_state_disable_rise", "three_state_disable_fall", "preset", "clear")
 PIN_GROUPS = ("pin", "bus", "bundle")
 
 
 def read_liberty(path):
-    """{cell: {"outputs": set of pins, "arcs": [(pin, related pin)]}}"""
+    """{cell: {"outputs": set of pins, "buses": set of bus names,
+    "arcs": [(pin, related pin, timing type)]}}"""
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as stream:
         text = COMMENT.sub("", stream.read().replace("\\\n", " "))
     cells = {}
     stack = []  # (group, name) of each open group
+    arc = None  # [pin, related pins, timing type] of the open timing group
     for match in TOKEN.finditer(text):
         group, name, close, attribute, value = match.groups()
         if group:
             name = name.strip().strip('"')
             stack.append((group, name))
             if group == "cell":
-                cells[name] = {"outputs": set(), "arcs": []}
+                cells[name] = {"outputs": set(), "buses": set(), "arcs": []}
+            elif group in ("bus", "bundle") and len(stack) > 1 and stack[-2][0] == "cell":
+                cells[stack[-2][1]]["buses"].add(name)
+            elif group == "timing":
+                arc = [next((n for g, n in reversed(stack) if g in PIN_GROUPS), None), [], "combinational"]
             continue
         if close:
             if not stack:
                 raise CheckError(f"{path}: a closing brace with no group open")
+            if stack[-1][0] == "timing" and arc and arc[0]:
+                cell = next((n for g, n in reversed(stack) if g == "cell"), None)
+                if cell is not None:
+                    for related in arc[1]:
+                        cells[cell]["arcs"].append((arc[0], related, arc[2]))
+                arc = None
             stack.pop()
             continue
         cell = next((n for g, n in reversed(stack) if g == "cell"), None)
@@ -59,9 +86,10 @@ def read_liberty(path):
             continue
         if attribute == "direction" and stack[-1][0] in PIN_GROUPS and value.strip() == "output":
             cells[cell]["outputs"].add(pin)
-        elif attribute == "related_pin" and stack[-1][0] == "timing":
-            for related in value.split():
-                cells[cell]["arcs"].append((pin, related))
+        elif attribute == "related_pin" and stack[-1][0] == "timing" and arc:
+            arc[1].extend(value.split())
+        elif attribute == "timing_type" and stack[-1][0] == "timing" and arc:
+            arc[2] = value.strip()
     if stack:
         raise CheckError(f"{path}: {len(stack)} groups left open at the end")
     if not cells:
@@ -77,28 +105,93 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
             "supply1", "tri", "parameter", "localparam", "defparam"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\)\s*;",
                       re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;", re.M)
 
 
 def read_netlist(path):
-    """{module: Counter of cell types}, with the count of instances that
-    connect no pin (fill and tap cells, which carry no timing arc) under
-    the key None"""
+    """One flat module: {"inputs", "outputs": sets of port bits, "instances":
+    [(cell, name, {pin: net or None where untraceable})], "unconnected":
+    count of instances that connect no pin (fill and tap cells, which carry
+    no timing arc), "assigns": [(left, right)]}"""
     with open(path) as stream:
         text = re.sub(r"//[^\n]*", "", COMMENT.sub("", stream.read()))
-    modules = {}
-    for body in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
-        types = Counter()
-        for statement in INSTANCE.finditer(body.group(2)):
-            if statement.group(1) in KEYWORDS:
-                continue
-            if "." in statement.group(3):
-                types[statement.group(1)] += 1
+    modules = re.findall(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S)
+    if len(modules) != 1:
+        raise CheckError(f"{path}: {len(modules)} modules read, one flat module wanted")
+    body = modules[0][1]
+    design = {"inputs": set(), "outputs": set(), "instances": [], "unconnected": 0, "assigns": []}
+    for direction, high, low, names in DECLARATION.findall(body):
+        for name in (n.strip() for n in names.split(",")):
+            if high:
+                bits = [f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
             else:
-                types[None] += 1
-        modules[body.group(1)] = types
-    if not modules:
-        raise CheckError(f"{path}: no module read")
-    return modules
+                bits = [name]
+            if direction in ("input", "inout"):
+                design["inputs"].update(bits)
+            if direction in ("output", "inout"):
+                design["outputs"].update(bits)
+    for left, right in ASSIGN.findall(body):
+        design["assigns"].append((left.strip(), right.strip()))
+    for statement in INSTANCE.finditer(body):
+        cell, name, connections = statement.groups()
+        if cell in KEYWORDS:
+            continue
+        if "." not in connections:
+            design["unconnected"] += 1
+            continue
+        pins = {}
+        for pin, net in CONNECTION.findall(connections):
+            net = net.strip()
+            pins[pin] = None if (net.startswith("{") or "'" in net) else net
+        design["instances"].append((cell, name, pins))
+    return design
+
+
+def cones(design, cells):
+    """Instances in the combinational cone forward of the inputs or backward
+    of the outputs, and the untraceable connections met on the way"""
+    loads = {}    # net: [(instance index, input pin)]
+    drivers = {}  # net: [(instance index, output pin)]
+    for index, (cell, _, pins) in enumerate(design["instances"]):
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            side = drivers if pin in cells[cell]["outputs"] else loads
+            side.setdefault(net, []).append((index, pin))
+    through = {}  # (cell, input pin): output pins, and the reverse
+    back = {}
+    for cell, entry in cells.items():
+        for pin, related, kind in entry["arcs"]:
+            if kind in PROPAGATING:
+                through.setdefault((cell, related), set()).add(pin)
+                back.setdefault((cell, pin), set()).add(related)
+    untraced = set()
+    for cell, name, pins in design["instances"]:
+        if any(net is None for net in pins.values()) and any(
+                kind in PROPAGATING for _, _, kind in cells[cell]["arcs"]):
+            untraced.add(name)
+    if design["assigns"]:
+        untraced.add(f"{len(design['assigns'])} assignments")
+
+    def walk(starts, forward):
+        seen_nets = set(starts)
+        reached = set()
+        stack = list(starts)
+        while stack:
+            net = stack.pop()
+            for index, pin in (loads if forward else drivers).get(net, []):
+                cell, _, pins = design["instances"][index]
+                reached.add(index)
+                for other in (through if forward else back).get((cell, pin), ()):
+                    nxt = pins.get(other)
+                    if nxt is not None and nxt not in seen_nets:
+                        seen_nets.add(nxt)
+                        stack.append(nxt)
+        return reached
+
+    return walk(design["inputs"], True), walk(design["outputs"], False), untraced
 
 
 # ---------------------------------------------------------------------------
@@ -110,6 +203,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--exempt", action="append", default=[], metavar="PORT=REASON",
+                        help="an input that starts no cone, and why")
     args = parser.parse_args()
 
     lines = []
@@ -118,32 +213,63 @@ def main():
         cells = {}
         for path in args.lib:
             cells.update(read_liberty(path))
-        modules = read_netlist(args.netlist)
-        used = Counter()
-        unconnected = 0
-        for types in modules.values():
-            for cell, count in types.items():
-                if cell is None:
-                    unconnected += count
-                elif cell not in modules:
-                    used[cell] += count
-        if not used:
+        design = read_netlist(args.netlist)
+        if not design["instances"]:
             raise CheckError(f"{args.netlist}: no cell instance read")
-        for cell in sorted(used):
-            if cell not in cells:
-                lines.append(f"FAIL {cell}: {used[cell]} instances, in no Liberty file read")
-                failed = True
-                continue
+        unknown = Counter(cell for cell, _, _ in design["instances"] if cell not in cells)
+        for cell in sorted(unknown):
+            lines.append(f"FAIL {cell}: {unknown[cell]} instances, in no Liberty file read")
+        if unknown:
+            raise CheckError(f"{len(unknown)} cell types in no Liberty file")
+        exempt = {}
+        for entry in args.exempt:
+            port, _, reason = entry.partition("=")
+            if not reason.strip():
+                raise CheckError(f"--exempt {entry}: no reason given")
+            bits = {bit for bit in design["inputs"] if bit == port or bit.startswith(port + "[")}
+            if not bits:
+                raise CheckError(f"--exempt {port}: no such input in the netlist")
+            exempt[port] = (bits, reason.strip())
+            design["inputs"] -= bits
+        forward, backward, untraced = cones(design, cells)
+        exempt_only = set()
+        if exempt:
+            exempt_design = dict(design, inputs=set().union(*(bits for bits, _ in exempt.values())), outputs=set())
+            exempt_only = cones(exempt_design, cells)[0] - forward - backward
+        if untraced:
+            raise CheckError(f"connections not traced on cells with combinational arcs: "
+                             f"{', '.join(sorted(untraced)[:5])}{' and more' if len(untraced) > 5 else ''}")
+        on_paths = Counter()
+        inside = Counter()
+        from_exempt = Counter()
+        named = {}
+        for index, (cell, _, _) in enumerate(design["instances"]):
             outputs = cells[cell]["outputs"]
-            arcs = sorted({(pin, related) for pin, related in cells[cell]["arcs"] if related in outputs})
-            if arcs:
-                named = ", ".join(f"{related} to {pin}" for pin, related in arcs)
-                lines.append(f"FAIL {cell}: {used[cell]} instances, arcs from an output to an output ({named})")
-                failed = True
+            arcs = sorted({(pin, related) for pin, related, _ in cells[cell]["arcs"] if related in outputs})
+            if not arcs:
+                continue
+            named[cell] = ", ".join(f"{related} to {pin}" for pin, related in arcs)
+            if index in forward or index in backward:
+                on_paths[cell] += 1
+            elif index in exempt_only:
+                from_exempt[cell] += 1
+            else:
+                inside[cell] += 1
+        for cell in sorted(on_paths):
+            lines.append(f"FAIL {cell}: {on_paths[cell]} instances on paths from an input or to an output, "
+                         f"arcs from an output to an output ({named[cell]})")
+            failed = True
+        for cell in sorted(from_exempt):
+            lines.append(f"from exempt inputs only: {cell}, {from_exempt[cell]} instances ({named[cell]})")
+        for cell in sorted(inside):
+            lines.append(f"register to register only: {cell}, {inside[cell]} instances ({named[cell]})")
+        for port, (bits, reason) in sorted(exempt.items()):
+            lines.append(f"exempt input {port} ({len(bits)} bits): {reason}")
         verdict = "FAIL" if failed else "PASS"
-        lines.append(f"handoff arcs {args.netlist}: {verdict}, {len(used)} cell types, "
-                     f"{sum(used.values())} instances, {len(cells)} cells in {len(args.lib)} Liberty files; "
-                     f"{unconnected} instances connect no pin and are not judged")
+        lines.append(f"handoff arcs {args.netlist}: {verdict}, {len(design['instances'])} instances, "
+                     f"{len(forward)} in the inputs' cones, {len(backward)} in the outputs' cones, "
+                     f"{len(cells)} cells in {len(args.lib)} Liberty files; "
+                     f"{design['unconnected']} instances connect no pin and are not judged")
     except (CheckError, OSError, UnicodeDecodeError, EOFError) as error:
         lines.append(f"handoff arcs {args.netlist}: FAIL, not judged: {error}")
         failed = True
