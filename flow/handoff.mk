@@ -358,7 +358,7 @@ handoff-crossing-fault: $(HANDOFF_WORK)/clock/clock_func_SS.rpt flow/handoff/cro
 # view written in the same session (flow/handoff/view_probe.tcl). It prints
 # figures and judges nothing.
 PROBE_PIN        ?= net_peer_up
-PROBE_ENDPOINT   ?= u_egress.credits[8]$$_SDFF_PP0_/D
+PROBE_ENDPOINT   ?=
 PROBE_TRANSITION ?= 20
 .PHONY: view-probe
 view-probe: $(PORT_LAYOUT) flow/handoff/view_probe.tcl $(VIEW_SDC)

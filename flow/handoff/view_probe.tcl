@@ -12,8 +12,10 @@
 # entry at the same transitions. It does both with the constraints' derates,
 # and again with every derate at 1.
 #
-# PROBE_PIN, PROBE_ENDPOINT (a register's D pin), PROBE_TRANSITION (ps, a
-# point of the table index), PROBE_DIR (for the views written here).
+# PROBE_PIN, PROBE_ENDPOINT (a register's D pin; empty for the one that
+# clk_port captures from the rising pin with the least slack, found again
+# for each set of derates), PROBE_TRANSITION (ps, a point of the table
+# index), PROBE_DIR (for the views written here).
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 foreach file [lsort [glob $flow_dir/lib/*.tcl]] {
@@ -83,6 +85,10 @@ proc view_constraint {file pin transition} {
   if {$check < 0 || $table < 0} {
     error "$file: no setup_rising rise_constraint on $pin"
   }
+  set group [string last "timing()" $text $check]
+  if {![regexp {related_pin : "clk_port"} [string range $text $group $check]]} {
+    error "$file: the first setup_rising check on $pin is not taken against clk_port"
+  }
   regexp {rise_constraint\((\w+)\)} [string range $text $table end] -> template
   set template_at [string first "lu_table_template($template)" $text]
   regexp {index_1\("([^"]+)"\)} [string range $text $template_at end] -> index_1
@@ -105,12 +111,20 @@ foreach derates {constraints one} {
       }
     }
   }
-  report_checks -rise_from [get_ports $pin] -to [get_pins $endpoint] -path_delay max \
+  set probe_to $endpoint
+  if {$probe_to eq ""} {
+    set path [lindex [find_timing_paths -rise_from [get_ports $pin] -to [get_clocks clk_port] -path_delay max] 0]
+    if {$path eq ""} {
+      error "no path from $pin rising to a register of clk_port"
+    }
+    set probe_to [get_full_name [get_property $path endpoint]]
+  }
+  report_checks -rise_from [get_ports $pin] -to [get_pins $probe_to] -path_delay max \
     -format full_clock_expanded -fields {slew cap input_pins} -digits 2 > $probe_dir/path_$derates.rpt
   set file $probe_dir/view_$derates.lib
   write_timing_model -library_name probe_$derates $file
-  set timed [timed_constraint $probe_dir/path_$derates.rpt $pin $endpoint]
+  set timed [timed_constraint $probe_dir/path_$derates.rpt $pin $probe_to]
   set view [view_constraint $file $pin $transition]
   puts [format "probe %s derates: %s rising to %s at %s ps, static timing %.2f ps, view %.2f ps, view optimistic by %.2f ps" \
-          $derates $pin $endpoint $transition $timed $view [expr {$timed - $view}]]
+          $derates $pin $probe_to $transition $timed $view [expr {$timed - $view}]]
 }

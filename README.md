@@ -247,7 +247,7 @@ missing. Every result is written under `build/`.
 | `make floorplan-check`, `make utilization-check` | floorplan, scan and utilization targets, each with its fault case |
 | `make unit-bank`, `make unit-bank-fault` | the bank unit bench, with the review cases R18 to R20, and those cases on faulty copies |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes, the crossing report), read from the layouts in `build/`; `make handoff-check` compares the views' timing with flat timing and the LEF pins with the GDS, and fails any cell in either level's netlist with a timing arc from one output to another, which the view writer does not follow (`tests/handoff_arcs.py`); `make handoff-check-fault` shows those checks failing on their fault cases |
-| `make view-probe` | a measurement that judges nothing: one partition input's setup constraint in static timing beside the timing view written in the same session, with the constraints' derates and with every derate at 1 (`PROBE_PIN`, `PROBE_ENDPOINT`, `PROBE_TRANSITION`; `net_peer_up` by default) |
+| `make view-probe` | a measurement that judges nothing: one partition input's setup constraint in static timing beside the timing view written in the same session, with the constraints' derates and with every derate at 1 (`PROBE_PIN`, `net_peer_up` by default; `PROBE_ENDPOINT`, by default the register that `clk_port` captures from the rising pin with the least slack; `PROBE_TRANSITION`) |
 | `make model` | the protocol models, outside CI |
 
 The sign-off command `signoff` is a tool the project needs; the project
