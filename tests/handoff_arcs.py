@@ -1,26 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# handoff_arcs.py : cells of a netlist that a timing view would time wrongly
+# handoff_arcs.py : cells on view paths that views time wrongly
 # ---------------------------------------------------------------------------
-#
-# The timing-view writer follows no timing arc from one output pin of a cell
-# to another output pin of the same cell. A path that runs through such an
-# arc (FAx1's CON to SN) is left out of the view, and the view is optimistic
-# wherever that path is the worst. A view holds the paths from the inputs
-# to the registers and outputs and from the registers to the outputs, so
-# this check traces the netlist's combinational cones: forward from every
-# input through the cells' combinational arcs, and backward from every
-# output. It fails when a cell with an arc from an output to an output lies
-# in either cone, and lists those that lie outside both, whose paths run
-# from register to register and are no part of a view. It also fails, as
-# not judged, when a cell is in no Liberty file, a Liberty file holds no
-# cell, the netlist holds no instance, or a connection it cannot trace
-# (a concatenation or an assignment) meets a cell with a combinational arc.
-#
-# An input named with --exempt starts no cone, with the reason given beside
-# it: an input that the view cannot time in any case (a reset input bounded
-# with set_max_delay -ignore_clock_latency) or that every mode holds by
-# case analysis. The cells reached from exempt inputs alone are listed.
 
 import argparse
 import gzip
@@ -149,6 +130,10 @@ def read_netlist(path):
     return design
 
 
+# The timing-view writer follows no arc from one output of a cell to another
+# (FAx1's CON to SN), so a view is optimistic where such a path is the worst.
+# A view holds only paths from the inputs or to the outputs, so cells on
+# register-to-register paths alone are listed and not judged.
 def cones(design, cells):
     """Instances in the combinational cone forward of the inputs or backward
     of the outputs, and the untraceable connections met on the way"""
