@@ -10,7 +10,6 @@ set libraries {}
 set blackboxes {}
 set parameters {}
 set sources {}
-set barred {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
   switch -- $word {
@@ -21,7 +20,6 @@ while {[llength $argv]} {
     -lib       { set argv [lassign $argv value]; lappend libraries $value }
     -blackbox  { set argv [lassign $argv value]; lappend blackboxes $value }
     -parameter { set argv [lassign $argv value]; lappend parameters $value }
-    -dont_use  { set argv [lassign $argv value]; lappend barred $value }
     default    { lappend sources $word }
   }
 }
@@ -40,9 +38,8 @@ foreach library $libraries {
 
 # Flops without a scan twin are barred, so that every flop can be swapped
 # for SDFH or SDFL later. The weak xp and x1p cells stay barred as in the
-# platform, and scan flops are left to the scan step. A level may bar more
-# cells with -dont_use.
-set_dont_use [concat {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*} $barred]
+# platform, and scan flops are left to the scan step.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 
 # ---------------------------------------------------------------------------
 # Registers

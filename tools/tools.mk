@@ -51,19 +51,12 @@ SYNTH_SCRIPT := tools/synth.tcl tools/tools.mk
 # netlist is removed: it was built against constraints that did not apply.
 synth_constraints_applied = @! grep 'SDC-002' $(@D)/synth.log || { rm -f $@; exit 1; }
 
-# The partition is built alone. It takes no FAx1: that cell times its SN
-# output from its CON output as well as from its inputs, and the timing-view
-# writer follows no arc from one output to another, so the partition's views
-# came out optimistic on a path through FAx1 from an input (net_peer_up,
-# 5.3 ps). The top keeps FAx1: with it barred there too, the top's setup
-# slack after the repair on global routes was -258 ps at SS, against -53 ps
-# with it on the same floorplan, and its FAx1 lie on no path that its views
-# hold (make handoff-arcs).
+# The partition is built alone
 STAMP_INPUTS_synth_rma_port := $(RTL_PORT) $(SYNTH_SCRIPT) \
                                constraints/rma_port.func.sdc constraints/rma_port.common.sdc
 $(BUILD)/rma_port/synth/rma_port.v: $(BUILD)/stamps/synth_rma_port.sha
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl -top rma_port -out $(@D) -threads $(THREADS) -dont_use 'FAx1_ASAP7_75t_*' \
+	$(GATESYN) tools/synth.tcl -top rma_port -out $(@D) -threads $(THREADS) \
 	  -sdc constraints/rma_port.func.sdc $(addprefix -lib ,$(CELL_LIBS)) \
 	  $(RTL_PORT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	$(synth_constraints_applied)
