@@ -286,16 +286,16 @@ handoff-pins-fault: $(HANDOFF_PORT)/rma_port.lef $(HANDOFF_PORT)/rma_port.gds te
 
 # Cells whose timing the views would miss: an arc from one output of a cell
 # to another, on a path from an input or to an output (tests/handoff_arcs.py).
-# The top's netlist holds the partition, whose own view is read for it. At
-# the top, the reset inputs start no cone: the constraints bound them with
+# The top's netlist holds the partition, whose own view is read for it. The
+# reset inputs of both levels start no cone: the constraints bound them with
 # set_max_delay -ignore_clock_latency, so no view times them and flat timing
-# is their basis (doc/integration.rst, section 8.2); nor does scan_mode,
-# which each mode holds by case analysis.
+# is their basis (doc/integration.rst, section 8.2). Nor does the top's
+# scan_mode, which each mode holds by case analysis.
 handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --lib ,$(2)) --report $(3) $(4)
 ARC_RESET_REASON := a reset input, bounded with set_max_delay -ignore_clock_latency and timed flat
 ARC_EXEMPT_meaux_rma := $(foreach port,rst_core_n rst_port_n rst_evt_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)') \
                         --exempt 'scan_mode=held by case analysis in both modes'
-ARC_EXEMPT_rma_port  :=
+ARC_EXEMPT_rma_port  := $(foreach port,rst_core_n rst_port_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)')
 
 handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) $(HANDOFF_PORT)/rma_port_SS.lib tests/handoff_arcs.py
 	@mkdir -p $(HANDOFF_CHECKS)
