@@ -55,9 +55,17 @@ $(PORT_WORK)/rma_port_%.lib: $(PORT_LAYOUT) flow/stages/abstract.tcl $(VIEW_SDC)
 $(PORT_WORK)/rma_port.lef: $(PORT_WORK)/rma_port_SS.lib
 	@test -f $@ || { echo "the SS session wrote no abstract; remove $< to run it again"; exit 1; }
 
-$(HANDOFF_PORT)/rma_port_%.lib: $(PORT_WORK)/rma_port_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+# The view writer follows no arc from one output of a cell to another, so
+# each input whose paths cross such an arc (make handoff-arcs names them)
+# gets its check tables from static timing in a session of its own.
+VIEW_RETIMED_PINS := net_peer_up
+$(HANDOFF_PORT)/rma_port_%.lib: $(PORT_WORK)/rma_port_%.lib flow/handoff/retime.tcl $(VIEW_SDC)
+	@mkdir -p $(@D) $(PORT_WORK)/retime
+	$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=$* RETIME_PINS='$(VIEW_RETIMED_PINS)' RETIME_FLAT=0 \
+	  RETIME_CLOCK_PIN=clk_port RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$< RETIME_OUT=$(PORT_WORK)/retime/rma_port_$*.lib \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl \
+	  $(call logged,$(PORT_WORK)/retime/rma_port_$*.log)
+	cp $(PORT_WORK)/retime/rma_port_$*.lib $@
 	$(call handoff_record,$@,rma_port)
 
 # The abstract must be the one that the top was placed and routed with.
@@ -159,12 +167,23 @@ $(TOP_MODEL_SDC): constraints/meaux_rma.func.sdc constraints/meaux_rma.common.sd
 	@mkdir -p $(@D)
 	for file in $^; do grep -v 'set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 
-$(HANDOFF_TOP)/meaux_rma_%.lib: $(TOP_LAYOUT) $(PORT_LAYOUT) flow/handoff/top_model.tcl tests/flat_design.tcl $(TOP_MODEL_SDC)
+# The top's model is flat, so it holds the partitions' paths from each
+# netN_peer_up, whose check tables are re-timed as the partition's are.
+TOP_MODEL_WORK   := $(HANDOFF_WORK)/top_model
+TOP_RETIMED_PINS := $(foreach port,0 1 2 3,net$(port)_peer_up)
+$(HANDOFF_TOP)/meaux_rma_%.lib: $(TOP_LAYOUT) $(PORT_LAYOUT) flow/handoff/top_model.tcl flow/handoff/retime.tcl \
+                                tests/flat_design.tcl $(TOP_MODEL_SDC)
 	$(call layouts_present,$(call handoff_layouts,meaux_rma) $(call handoff_layouts,rma_port))
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call layout_env,meaux_rma) $(handoff_flat_env) SDC=$(TOP_MODEL_SDC) VIEW_CORNER=$* VIEWS_DIR=$(@D) \
+	@mkdir -p $(@D) $(TOP_MODEL_WORK)
+	$(call layout_env,meaux_rma) $(handoff_flat_env) SDC=$(TOP_MODEL_SDC) VIEW_CORNER=$* VIEWS_DIR=$(TOP_MODEL_WORK) \
 	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/top_model.tcl \
 	  $(call logged,$(HANDOFF_WORK)/meaux_rma_model_$*.log)
+	$(call layout_env,meaux_rma) $(handoff_flat_env) SDC=$(TOP_MODEL_SDC) VIEW_CORNER=$* RETIME_PINS='$(TOP_RETIMED_PINS)' \
+	  RETIME_FLAT=1 RETIME_CLOCK_PIN=clk_core RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$(TOP_MODEL_WORK)/meaux_rma_$*.lib \
+	  RETIME_OUT=$(TOP_MODEL_WORK)/retimed/meaux_rma_$*.lib \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl \
+	  $(call logged,$(TOP_MODEL_WORK)/retime_$*.log)
+	cp $(TOP_MODEL_WORK)/retimed/meaux_rma_$*.lib $@
 	$(call handoff_record,$@,meaux_rma rma_port)
 
 # Crossing registers, from the flat clock report of each mode and corner
@@ -204,7 +223,8 @@ handoff: $(HANDOFF)/manifest.txt
 # ---------------------------------------------------------------------------
 
 handoff-check: handoff-timing handoff-pins handoff-arcs
-handoff-check-fault: handoff-timing-fault handoff-pins-fault handoff-crossing-fault handoff-arcs-fault
+handoff-check-fault: handoff-timing-fault handoff-pins-fault handoff-crossing-fault handoff-arcs-fault \
+                     handoff-retime-fault
 
 # Timing on the views against flat timing
 # Each mode and corner is timed four times: on the partition's views and
@@ -285,8 +305,10 @@ handoff-pins-fault: $(HANDOFF_PORT)/rma_port.lef $(HANDOFF_PORT)/rma_port.gds te
 	done < $(PIN_FAULTS)/expected
 
 # Cells whose timing the views would miss: an arc from one output of a cell
-# to another, on a path from an input or to an output (tests/handoff_arcs.py).
-# The top's netlist holds the partition, whose own view is read for it. The
+# to another, on a path from an input or to an output (tests/handoff_arcs.py),
+# unless the input's check tables are re-timed. The top's hand-off netlist
+# holds the partition's module, which is traced through as the top's flat
+# model is written. The
 # reset inputs of both levels start no cone: the constraints bound them with
 # set_max_delay -ignore_clock_latency, so no view times them and flat timing
 # is their basis (doc/integration.rst, section 8.2). Nor does the top's
@@ -295,22 +317,25 @@ handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --
 ARC_RESET_REASON := a reset input, bounded with set_max_delay -ignore_clock_latency and timed flat
 ARC_EXEMPT_meaux_rma := $(foreach port,rst_core_n rst_port_n rst_evt_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)') \
                         --exempt 'scan_mode=held by case analysis in both modes'
-ARC_EXEMPT_rma_port  := $(foreach port,rst_core_n rst_port_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)')
+ARC_EXEMPT_rma_port  := $(foreach port,rst_core_n rst_port_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)') \
+                        $(addprefix --retimed ,$(VIEW_RETIMED_PINS))
+ARC_EXEMPT_meaux_rma += $(addprefix --retimed ,$(TOP_RETIMED_PINS))
 
-handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) $(HANDOFF_PORT)/rma_port_SS.lib tests/handoff_arcs.py
+handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) tests/handoff_arcs.py
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
 	$(call handoff_arcs,$(HANDOFF_PORT)/rma_port.v,$(CELL_LIBS) $(SRAM_LIBS),$(HANDOFF_CHECKS)/arcs_rma_port.rpt, \
 	  $(ARC_EXEMPT_rma_port)) || failed=$$((failed + 1)); \
-	$(call handoff_arcs,$(HANDOFF_TOP)/meaux_rma.v,$(CELL_LIBS) $(SRAM_LIBS) $(HANDOFF_PORT)/rma_port_SS.lib, \
+	$(call handoff_arcs,$(HANDOFF_TOP)/meaux_rma.v,$(CELL_LIBS) $(SRAM_LIBS), \
 	  $(HANDOFF_CHECKS)/arcs_meaux_rma.rpt,$(ARC_EXEMPT_meaux_rma)) || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 # Each bad netlist must fail by name, and each good one pass: FAx1 on a
 # path from the inputs, a cell in no Liberty file, no instance, a
-# concatenation on a logic cell, and FAx1 on a path from a reset input that
-# is not exempt, must fail; FAx1 between registers alone, the same reset
-# case with the reset exempt, and a plain netlist must pass.
+# concatenation on a logic cell, FAx1 on a path from a reset input that is
+# not exempt, and FAx1 inside a block reached from the outer inputs, must
+# fail; FAx1 between registers alone, the same reset
+# case with the reset exempt or re-timed, and a plain netlist must pass.
 ARC_FAULTS       := $(HANDOFF_CHECKS)/arc_fault
 ARC_FAULT_LIBS   := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
                       AO_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))
@@ -321,7 +346,8 @@ handoff-arcs-fault: tests/handoff_arcs.py $(wildcard $(ARC_CASES)/*.v)
 	             "unknown|FAIL NO_SUCH_CELL_ASAP7_75t_R: 1 instances, in no Liberty file read" \
 	             "empty|FAIL, not judged: $(ARC_CASES)/empty.v: no cell instance read" \
 	             "concatenation|FAIL, not judged: connections not traced on cells with combinational arcs: u_and" \
-	             "reset|FAIL FAx1_ASAP7_75t_R: 1 instances on paths from an input or to an output"; do \
+	             "reset|FAIL FAx1_ASAP7_75t_R: 1 instances on paths from an input or to an output" \
+	             "block|FAIL FAx1_ASAP7_75t_R: 1 instances on paths from an input or to an output"; do \
 	  name=$${case%%|*}; line=$${case#*|}; \
 	  if $(call handoff_arcs,$(ARC_CASES)/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.rpt) > /dev/null; then \
 	    echo "missed: $$name passed"; exit 1; fi; \
@@ -329,7 +355,8 @@ handoff-arcs-fault: tests/handoff_arcs.py $(wildcard $(ARC_CASES)/*.v)
 	  echo "caught: $$name"; \
 	done
 	@for case in "internal||register to register only: FAx1_ASAP7_75t_R, 1 instances" \
-	             "reset|--exempt rst_n=reset|from exempt inputs only: FAx1_ASAP7_75t_R, 1 instances" \
+	             "reset|--exempt rst_n=reset|from exempt or re-timed inputs only: FAx1_ASAP7_75t_R, 1 instances" \
+	             "reset|--retimed rst_n|exempt input rst_n (1 bits): check tables taken from static timing" \
 	             "plain||PASS, 1 instances"; do \
 	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; line=$${rest#*|}; \
 	  $(call handoff_arcs,$(ARC_CASES)/$$name.v,$(ARC_FAULT_LIBS),$(ARC_FAULTS)/$$name.pass.rpt,$$options) > /dev/null \
@@ -337,6 +364,18 @@ handoff-arcs-fault: tests/handoff_arcs.py $(wildcard $(ARC_CASES)/*.v)
 	  grep -Fq "$$line" $(ARC_FAULTS)/$$name.pass.rpt || { echo "missed: $$name, no line '$$line'"; exit 1; }; \
 	  echo "passed: $$name $$options"; \
 	done
+
+# Re-timing the FF view in an SS session must stop, since its entries then
+# fall below the writer's.
+RETIME_FAULTS    := $(HANDOFF_CHECKS)/retime_fault
+handoff-retime-fault: $(PORT_WORK)/rma_port_FF.lib flow/handoff/retime.tcl $(VIEW_SDC)
+	@rm -rf $(RETIME_FAULTS) && mkdir -p $(RETIME_FAULTS)
+	@if $(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=SS RETIME_PINS='$(VIEW_RETIMED_PINS)' RETIME_FLAT=0 \
+	  RETIME_CLOCK_PIN=clk_port RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$< RETIME_OUT=$(RETIME_FAULTS)/rma_port_FF.lib \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl > $(RETIME_FAULTS)/retime.log 2>&1; then \
+	  echo "missed: the FF view re-timed at SS"; exit 1; fi
+	@grep -q "re-timed .* against the written" $(RETIME_FAULTS)/retime.log || { echo "missed: no entry below the writer's"; exit 1; }
+	@echo "caught: the FF view re-timed at SS"
 
 # The crossing report must refuse a clock report without its crossing rows,
 # and fail a pair over the limit that its report calls a pass.

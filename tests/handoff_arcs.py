@@ -92,23 +92,30 @@ ASSIGN = re.compile(r"^\s*assign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;", re.M)
 
 
 def read_netlist(path):
-    """One flat module: {"inputs", "outputs": sets of port bits, "instances":
-    [(cell, name, {pin: net or None where untraceable})], "unconnected":
-    count of instances that connect no pin (fill and tap cells, which carry
-    no timing arc), "assigns": [(left, right)]}"""
+    """Each module: {"name", "inputs", "outputs": sets of port bits, "ports":
+    {port: bits}, "instances": [(cell, name, {pin: net or None where
+    untraceable})], "raw": the connections as written, "unconnected": count
+    of instances that connect no pin (fill and tap cells, which carry no
+    timing arc), "assigns": [(left, right)]}"""
     with open(path) as stream:
         text = re.sub(r"//[^\n]*", "", COMMENT.sub("", stream.read()))
     modules = re.findall(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S)
-    if len(modules) != 1:
-        raise CheckError(f"{path}: {len(modules)} modules read, one flat module wanted")
-    body = modules[0][1]
-    design = {"inputs": set(), "outputs": set(), "instances": [], "unconnected": 0, "assigns": []}
+    if not modules:
+        raise CheckError(f"{path}: no module read")
+    return {name: read_module(name, body) for name, body in modules}
+
+
+def read_module(name, body):
+    design = {"name": name, "inputs": set(), "outputs": set(), "ports": {}, "instances": [],
+              "raw": [], "unconnected": 0, "assigns": []}
     for direction, high, low, names in DECLARATION.findall(body):
         for name in (n.strip() for n in names.split(",")):
             if high:
-                bits = [f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
+                step = -1 if int(high) >= int(low) else 1
+                bits = [f"{name}[{bit}]" for bit in range(int(high), int(low) + step, step)]
             else:
                 bits = [name]
+            design["ports"][name] = bits
             if direction in ("input", "inout"):
                 design["inputs"].update(bits)
             if direction in ("output", "inout"):
@@ -123,11 +130,79 @@ def read_netlist(path):
             design["unconnected"] += 1
             continue
         pins = {}
+        raw = {}
         for pin, net in CONNECTION.findall(connections):
             net = net.strip()
+            raw[pin] = net
             pins[pin] = None if (net.startswith("{") or "'" in net) else net
         design["instances"].append((cell, name, pins))
+        design["raw"].append(raw)
     return design
+
+
+def bit_nets(expression, width, where):
+    """The nets of a connection, most significant bit first; None for a
+    constant bit"""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        if not expression.endswith("}"):
+            raise CheckError(f"{where}: concatenation not read: {expression[:60]}")
+        parts = [part.strip() for part in expression[1:-1].split(",")]
+    else:
+        parts = [expression]
+    nets = []
+    for part in parts:
+        slice_ = re.fullmatch(r"([A-Za-z_][\w$]*)\[(\d+):(\d+)\]", part)
+        constant = re.fullmatch(r"(\d+)'[bB]([01]+)", part)
+        if slice_:
+            name, high, low = slice_.group(1), int(slice_.group(2)), int(slice_.group(3))
+            step = -1 if high >= low else 1
+            nets.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+        elif constant:
+            nets.extend([None] * len(constant.group(2)))
+        elif part:
+            nets.append(part)
+    if len(nets) != width:
+        raise CheckError(f"{where}: {len(nets)} bits for a port of {width}")
+    return nets
+
+
+def flatten(design, block):
+    """The design with each instance of the block replaced by the block's
+    own instances, its inner nets named under the instance"""
+    instances = []
+    raws = []
+    unconnected = design["unconnected"]
+    copies = 0
+    for (cell, name, pins), raw in zip(design["instances"], design["raw"]):
+        if cell != block["name"]:
+            instances.append((cell, name, pins))
+            raws.append(raw)
+            continue
+        copies += 1
+        outer = {}
+        for port, bits in block["ports"].items():
+            if port in raw:
+                outer.update(zip(bits, bit_nets(raw[port], len(bits), f"{name}.{port}")))
+        for inner_cell, inner_name, inner_pins in block["instances"]:
+            mapped = {}
+            for pin, net in inner_pins.items():
+                if net is None:
+                    mapped[pin] = None
+                elif net in outer:
+                    mapped[pin] = outer[net]
+                elif net in block["inputs"] or net in block["outputs"]:
+                    mapped[pin] = None if net in block["inputs"] else f"{name}/{net}"
+                else:
+                    mapped[pin] = f"{name}/{net}"
+            instances.append((inner_cell, f"{name}/{inner_name}", mapped))
+            raws.append({})
+        unconnected += block["unconnected"]
+    if not copies:
+        raise CheckError(f"no instance of {block['name']} to flatten")
+    if block["assigns"]:
+        raise CheckError(f"{block['name']}: {len(block['assigns'])} assignments not traced")
+    return dict(design, instances=instances, raw=raws, unconnected=unconnected), copies
 
 
 # The timing-view writer follows no arc from one output of a cell to another
@@ -190,6 +265,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--exempt", action="append", default=[], metavar="PORT=REASON",
                         help="an input that starts no cone, and why")
+    parser.add_argument("--retimed", action="append", default=[], metavar="PORT",
+                        help="an input whose check tables the views take from static timing")
     args = parser.parse_args()
 
     lines = []
@@ -198,7 +275,16 @@ def main():
         cells = {}
         for path in args.lib:
             cells.update(read_liberty(path))
-        design = read_netlist(args.netlist)
+        modules = read_netlist(args.netlist)
+        instantiated = {cell for module in modules.values() for cell, _, _ in module["instances"]}
+        tops = [name for name in modules if name not in instantiated]
+        if len(tops) != 1:
+            raise CheckError(f"{args.netlist}: {len(tops)} modules that no other instantiates")
+        design = modules[tops[0]]
+        for name in modules:
+            if name != tops[0]:
+                design, copies = flatten(design, modules[name])
+                lines.append(f"traced through {copies} copies of {name}")
         if not design["instances"]:
             raise CheckError(f"{args.netlist}: no cell instance read")
         unknown = Counter(cell for cell, _, _ in design["instances"] if cell not in cells)
@@ -207,7 +293,8 @@ def main():
         if unknown:
             raise CheckError(f"{len(unknown)} cell types in no Liberty file")
         exempt = {}
-        for entry in args.exempt:
+        retimed_reason = "check tables taken from static timing in the views"
+        for entry in args.exempt + [f"{port}={retimed_reason}" for port in args.retimed]:
             port, _, reason = entry.partition("=")
             if not reason.strip():
                 raise CheckError(f"--exempt {entry}: no reason given")
@@ -245,7 +332,7 @@ def main():
                          f"arcs from an output to an output ({named[cell]})")
             failed = True
         for cell in sorted(from_exempt):
-            lines.append(f"from exempt inputs only: {cell}, {from_exempt[cell]} instances ({named[cell]})")
+            lines.append(f"from exempt or re-timed inputs only: {cell}, {from_exempt[cell]} instances ({named[cell]})")
         for cell in sorted(inside):
             lines.append(f"register to register only: {cell}, {inside[cell]} instances ({named[cell]})")
         for port, (bits, reason) in sorted(exempt.items()):
