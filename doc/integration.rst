@@ -942,11 +942,13 @@ Record and release, run 17    ``make signoff`` in a clean clone of ``a2b8e03`` r
                               the same layouts and repeated every sign-off figure above;
                               ``signoff run --release`` on them gave SIGNOFF PASS, 28
                               checks in the partition and 30 at the top
+Hand-off, run 18              on the same layouts, ``make handoff-check`` and ``make
+                              handoff-check-fault`` at ``b1ab4cc`` passed (section 8.2)
 ============================  ============================================================
 
 No sign-off check is open at either level in runs 16 and 17. ``signoff/pending``
-holds the project's own misses: the hand-off timing check (section 8.2)
-and capture into the ring synchronizers (section 5.4).
+holds the project's own miss: capture into the ring synchronizers
+(section 5.4).
 
 8.2 Hand-off views
 ------------------
@@ -971,6 +973,9 @@ Abstract         ``.lef``                              The top's abstract draws 
 Timing models    ``_SS.lib``, ``_TT.lib``,             Functional mode only. The top's models rest on
                  ``_FF.lib``                           the typical-only Liberty of
                                                        ``fakeram7_128x64`` and ``fakeram_256x128``.
+                                                       The check tables of ``net_peer_up``, and of
+                                                       ``net0_peer_up`` to ``net3_peer_up`` at the
+                                                       top, come from static timing (below).
 Parasitics       ``.spef``                             One SPEF for each level, extracted once and
                                                        used at SS, TT and FF alike, because the
                                                        installed extraction rules
@@ -1037,38 +1042,46 @@ timing is. In this comparison flat timing met the reset inputs. The top's own ti
 constraints that bound the top's reset pins in the same way. They are not
 compared, and by the same reasoning they may be optimistic on those pins.
 
-On the run-16 layouts, and again on run 17's, ``make handoff`` passed, and ``make handoff-check``
-failed on 8 of 444 judged rows, with 56 rows not judged. Every pin of both
-LEFs matches its GDS (1,030 pins of the partition, 3,425 of the top). The
-failing rows are the partition's ``net_peer_up`` input in all four copies in
-both modes at SS, where the views are 5.6 ps optimistic in setup against the
-limit of 5 ps. The pin reaches the ingress and egress registers through the
-logic that stops credits and flits after a link drop, and flat timing gives
-it at least 411 ps of setup slack. The difference stands in the partition
-alone: ``make view-probe`` sets the pin and ``clk_port`` to 20 ps
-transition at SS, and static timing gives the path from the rising pin to
-``u_egress.credits[8]`` a setup constraint of 938.41 ps, where the view
-written in the same session holds 932.82 ps; with every derate at 1 the two
-are 876.66 and 871.33 ps. The least and largest differences of the
-judged rows, views less flat, are listed below in ps.
+The timing models are written by the router's view writer, which follows
+no timing arc from one output of a cell to another. The worst paths from
+``net_peer_up`` run through FAx1 from its CON output to its SN output, so
+the written setup tables of that pin were optimistic by 4.5 to 9.1 ps, by
+corner and edge, in the partition's views and in the top's flat models
+(run 18). ``make handoff`` therefore writes each model and then, in a
+session of its own on the same design and corner, replaces the check tables
+of those inputs with constraints from static timing
+(``flow/handoff/retime.tcl``). The script stops where a re-timed entry
+falls below the written one. ``make handoff-check`` fails any cell with
+such an arc on another path that a view holds, tracing the top's netlist
+through the partition's module, with the reset inputs and the top's
+``scan_mode`` left out as above. At both levels every other cell with such
+an arc lies on paths between registers alone, or on paths from the reset
+inputs alone. The partition's views that the top's own flow reads are the
+writer's, so the top was laid out with ``net_peer_up`` 5.6 ps optimistic in
+setup, against at least 411 ps of flat setup slack from that pin.
+
+On the run-16 layouts, rebuilt from ``5919be6`` in run 18, ``make handoff``
+and ``make handoff-check`` passed at ``b1ab4cc``: no judged row failed of
+444, with 56 rows not judged, and every pin of both LEFs matches its GDS
+(1,030 pins of the partition, 3,425 of the top). The least and largest
+differences of the judged rows, views less flat, are listed below in ps.
 
 ======  ======  ==============  ==============  ===========
 Mode    Corner  Setup           Hold            Judged rows
 ======  ======  ==============  ==============  ===========
-func    SS      -2.30 to 5.64   -0.14 to 1.38   113
-func    FF      -1.44 to 4.59   -0.42 to 0.46   113
-shift   SS      -2.30 to 5.63   -0.14 to 1.38   109
-shift   FF      -1.45 to 4.59   -0.42 to 0.46   109
+func    SS      -2.30 to 0.85   -0.14 to 1.38   113
+func    FF      -1.44 to 1.37   -0.42 to 0.46   113
+shift   SS      -2.30 to 0.84   -0.14 to 1.38   109
+shift   FF      -1.45 to 1.37   -0.42 to 0.46   109
 ======  ======  ==============  ==============  ===========
 
-``make handoff-check-fault`` must see each check fail on a bad input.
-Among its cases, a crossbar input given the setup optimism of the reset
-inputs, ``scan_en`` timed only in flat in the functional mode, a reset input
-timed in hold on the views alone and a declared pin missing from the figures
-each fail the comparison. On the run-16 figures every fault case but one
-was caught. The crossbar case expects exactly the four rows that it makes
-optimistic to fail in its session, and the four ``net_peer_up`` rows above
-fail there as well, so it reported eight and counted as missed.
+``make handoff-check-fault`` must see each check fail on a bad input, and
+in run 18 it caught every case. Among them, a crossbar input given the
+setup optimism of the reset inputs, ``scan_en`` timed only in flat in the
+functional mode, a reset input timed in hold on the views alone and a
+declared pin missing from the figures each fail the comparison, small
+netlists with FAx1 on a view's path fail the arc check, and the FF view
+re-timed in an SS session stops the re-timing.
 
 8.3 What was not run, and what rests on estimates
 -------------------------------------------------

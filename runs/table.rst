@@ -53,6 +53,9 @@ Run  Level         Commit     Stage reached    WNS     TNS        Hold    Overfl
 17   meaux_rma     a2b8e03    sign-off         +5.7    0          +3.6    0         0       12,348
 17   rma_port      a2b8e03    release          +38.8   0          +2.1    0         0       6,222
 17   meaux_rma     a2b8e03    release          +5.7    0          +3.6    0         0       12,348
+18   rma_port      trial 1    routing          +21.7   0          +4.0    0         0       --
+18   meaux_rma     trial 1    global route     -257.7  -98,950.5  -113.2  --        --      --
+18   meaux_rma     trial 2    ECO stopped      -139.4  --         -32.5   1         0       --
 ===  ============  =========  ===============  ======  =========  ======  ========  ======  ======
 
 Runs 01 and 02 predate the first commit of the flow, so their column gives the
@@ -117,3 +120,8 @@ Run 17 (``runs/17_bench_ci.rst``) is ``make signoff`` in a clean clone of
 ``a2b8e03``, whose bench runs each test in a process of its own; its layouts
 and figures are run 16's to the last digit. The release rows are ``signoff
 run --release`` on the same layouts in the same clone.
+
+Runs 18 are trials recorded in ``runs/18_view_arcs.rst``, with the flow's
+own figures. Trial 1's partition, without FAx1, is trial 2's as well. Trial
+1's top figures are after the repair on global routes; trial 2's are from
+the fourth round of repair on the routed database, where it was stopped.

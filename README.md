@@ -46,6 +46,17 @@ those layouts gave SIGNOFF PASS at both levels, 28 checks for `rma_port`
 and 30 for `meaux_rma` (`runs/excerpts/release_rma_port_run17.txt`,
 `runs/excerpts/release_meaux_rma_run17.txt`).
 
+Run 18 (`runs/18_view_arcs.rst`) found why the partition's timing view of
+`net_peer_up` was optimistic: the view writer follows no timing arc from
+one output of a cell to another, and the pin's worst paths run through
+FAx1 from CON to SN. The hand-off views now take that pin's check tables,
+and those of `net0_peer_up` to `net3_peer_up` in the top's flat models,
+from static timing (`flow/handoff/retime.tcl`). On run 16's layouts,
+rebuilt from `5919be6`, `make handoff-check` at `b1ab4cc` passed: 0 of 444
+judged rows failing, the largest setup optimism 0.85 ps, and no cell with
+such an arc on any other path that a view holds (`make handoff-arcs`).
+The layouts and every sign-off figure are unchanged.
+
 Release 1.1 is commit `4677330`: release 1.0's layouts (`f8bad5a`, run 13)
 with a functional ECO at the top. Its base and ECO scripts
 (`flow/release.mk`, `flow/stages/change.tcl`, `flow/lib/netlist_patch.py`,
@@ -102,26 +113,20 @@ figure of run 16 to the last digit.
 ## Open items
 
 Both levels passed sign-off in runs 16 and 17, and the release bars in
-run 17, so `signoff/pending` holds no sign-off row. It holds the project's own misses, each with its figure:
-the hand-off timing check and capture into the ring synchronizers. What
+run 17, so `signoff/pending` holds no sign-off row. It holds the project's
+own miss, with its figure: capture into the ring synchronizers. What
 remains is listed below.
 
-- **Hand-off view of `net_peer_up`.** The port reads `netN_peer_up` at
-  the pin before each edge, so the pin reaches the egress and ingress
-  registers through logic. `make handoff-check` on run 16's layouts finds the
-  partition's timing view of that pin 5.6 ps optimistic in setup against
-  flat timing at SS, in both modes and all four copies (8 of 444 judged
-  rows), against the check's 5.0 ps; flat timing gives the pin 411 ps or
-  more of setup slack. The other 436 judged rows pass. The difference lies
-  in the view writer: `make view-probe` (the partition alone at SS, with
-  the pin and `clk_port` at 20 ps transition, on layouts that `make`
-  rebuilt from `a2b8e03`, whose `make handoff-check` gave run 16's figures)
-  gives the path from the
-  rising pin to `u_egress.credits[8]` a setup constraint of 938.41 ps in
-  static timing, where the view written in the same session holds 932.82 ps
-  at that point of its table, 5.59 ps less; with every derate at 1 the
-  figures are 876.66 and 871.33 ps. What in the writer makes the difference
-  was not found, and no change was made to the view or the pin's logic.
+- **Partition views inside the flow.** The top's layout stages read the
+  partition's views as the writer wrote them, so the top was built and
+  signed off with `net_peer_up` 5.6 ps optimistic in setup at SS (8.6 ps
+  for a falling input), against 411 ps or more of flat setup slack from
+  the pin. Only the hand-off views are re-timed. Barring FAx1 from the
+  partition makes the writer's view exact (0.02 ps in `make view-probe`),
+  but it grew the partition's cells by 0.85% and both dies with them, and
+  the top's repair rounds on the new floorplan lost setup round by round
+  (run 18, trial 2, stopped at -139 ps). `make view-probe` measures the
+  writer's own view and still gives 5.59 ps on run 16's partition.
 - **Capture into the ring synchronizers.** The shift constraints check no
   hold into the D pins of the first stages of the ring synchronizers
   (`u_ring_node.u_request_sync.stage` and `u_ring_node.u_ack_sync.stage`,
@@ -246,7 +251,7 @@ missing. Every result is written under `build/`.
 | `make layout-checks` | flat timing in every mode at SS and FF, SLVT share and IR split, each with its fault case |
 | `make floorplan-check`, `make utilization-check` | floorplan, scan and utilization targets, each with its fault case |
 | `make unit-bank`, `make unit-bank-fault` | the bank unit bench, with the review cases R18 to R20, and those cases on faulty copies |
-| `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes, the crossing report), read from the layouts in `build/`; `make handoff-check` compares the views' timing with flat timing and the LEF pins with the GDS, and fails any cell in either level's netlist with a timing arc from one output to another, which the view writer does not follow (`tests/handoff_arcs.py`); `make handoff-check-fault` shows those checks failing on their fault cases |
+| `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest (GDS, LEF, Liberty per corner with the check tables of the `peer_up` inputs from static timing, netlists, SPEF, SDC for both modes, the crossing report), read from the layouts in `build/`; `make handoff-check` compares the views' timing with flat timing and the LEF pins with the GDS, and fails any cell with a timing arc from one output to another, which the view writer does not follow, on a path that a view holds and whose input's check tables are not re-timed (`tests/handoff_arcs.py`); `make handoff-check-fault` shows those checks failing on their fault cases |
 | `make view-probe` | a measurement that judges nothing: one partition input's setup constraint in static timing beside the timing view written in the same session, with the constraints' derates and with every derate at 1 (`PROBE_PIN`, `net_peer_up` by default; `PROBE_ENDPOINT`, by default the register that `clk_port` captures from the rising pin with the least slack; `PROBE_TRANSITION`) |
 | `make model` | the protocol models, outside CI |
 
