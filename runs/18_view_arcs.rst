@@ -214,7 +214,16 @@ included, which runs 16 and 17 counted as missed because the
 ``net_peer_up`` rows failed beside its own. The lines are in
 ``runs/excerpts/handoff_check_run18.txt``.
 
-6 Not run
+6 CI
+====
+
+``.ci/run`` in a clean clone of ``13b118c`` with an empty HOME passed all
+11 steps in 15 min 13 s, against 9 min 33 s at ``a434831`` in run 17. Each
+step took 1.3 to 1.6 times as long (the mutant proofs 885 s against 556 s),
+although the RTL, bench, constraints and layout scripts are those of
+``a434831`` and nothing else ran on the machine.
+
+7 Not run
 =========
 
 ``make signoff`` was not run again, since no layout, constraint or

@@ -237,7 +237,7 @@ missing. Every result is written under `build/`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, in four lanes side by side (`.ci/run` in a clean clone of `a434831`, with an empty HOME: 9 min 33 s, every step passing): sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, the floorplan checks, the mutant proofs, the port's unit bench and the link cases with their fault case |
+| `make ci` | the test command, run by `.ci/run`, in four lanes side by side (`.ci/run` in a clean clone with an empty HOME, every step passing: 9 min 33 s at `a434831`, 15 min 13 s at `13b118c` in run 18, its steps each 1.3 to 1.6 times as long): sign-off's lock, design, bench, coverage and mutants checks at both levels, synthesis, floorplan and placement of the partition, equivalence of its placed netlist to the RTL, early sign-off at both levels, the floorplan checks, the mutant proofs, the port's unit bench and the link cases with their fault case |
 | `make synth` | synthesis of both levels |
 | `make place`, `make route`, `make gds`, `make views` | the layout stages of both levels, and the partition's abstract and timing views |
 | `make signoff` | both levels built to GDS, the whole sign-off of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and every own check below; it fails if any step failed |
