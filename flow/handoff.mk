@@ -59,12 +59,13 @@ $(PORT_WORK)/rma_port.lef: $(PORT_WORK)/rma_port_SS.lib
 # each input whose paths cross such an arc (make handoff-arcs names them)
 # gets its check tables from static timing in a session of its own.
 VIEW_RETIMED_PINS := net_peer_up
-$(HANDOFF_PORT)/rma_port_%.lib: $(PORT_WORK)/rma_port_%.lib flow/handoff/retime.tcl $(VIEW_SDC)
+RETIME_SCRIPTS    := flow/handoff/retime.tcl flow/handoff/view_tables.tcl
+port_retime = $(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=$(1) RETIME_PINS='$(VIEW_RETIMED_PINS)' \
+  RETIME_FLAT=0 RETIME_CLOCK_PIN=clk_port RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$(2) RETIME_OUT=$(3) \
+  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl
+$(HANDOFF_PORT)/rma_port_%.lib: $(PORT_WORK)/rma_port_%.lib $(RETIME_SCRIPTS) $(VIEW_SDC)
 	@mkdir -p $(@D) $(PORT_WORK)/retime
-	$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=$* RETIME_PINS='$(VIEW_RETIMED_PINS)' RETIME_FLAT=0 \
-	  RETIME_CLOCK_PIN=clk_port RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$< RETIME_OUT=$(PORT_WORK)/retime/rma_port_$*.lib \
-	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl \
-	  $(call logged,$(PORT_WORK)/retime/rma_port_$*.log)
+	$(call port_retime,$*,$<,$(PORT_WORK)/retime/rma_port_$*.lib) $(call logged,$(PORT_WORK)/retime/rma_port_$*.log)
 	cp $(PORT_WORK)/retime/rma_port_$*.lib $@
 	$(call handoff_record,$@,rma_port)
 
@@ -171,7 +172,7 @@ $(TOP_MODEL_SDC): constraints/meaux_rma.func.sdc constraints/meaux_rma.common.sd
 # netN_peer_up, whose check tables are re-timed as the partition's are.
 TOP_MODEL_WORK   := $(HANDOFF_WORK)/top_model
 TOP_RETIMED_PINS := $(foreach port,0 1 2 3,net$(port)_peer_up)
-$(HANDOFF_TOP)/meaux_rma_%.lib: $(TOP_LAYOUT) $(PORT_LAYOUT) flow/handoff/top_model.tcl flow/handoff/retime.tcl \
+$(HANDOFF_TOP)/meaux_rma_%.lib: $(TOP_LAYOUT) $(PORT_LAYOUT) flow/handoff/top_model.tcl $(RETIME_SCRIPTS) \
                                 tests/flat_design.tcl $(TOP_MODEL_SDC)
 	$(call layouts_present,$(call handoff_layouts,meaux_rma) $(call handoff_layouts,rma_port))
 	@mkdir -p $(@D) $(TOP_MODEL_WORK)
@@ -308,11 +309,11 @@ handoff-pins-fault: $(HANDOFF_PORT)/rma_port.lef $(HANDOFF_PORT)/rma_port.gds te
 # to another, on a path from an input or to an output (tests/handoff_arcs.py),
 # unless the input's check tables are re-timed. The top's hand-off netlist
 # holds the partition's module, which is traced through as the top's flat
-# model is written. The
-# reset inputs of both levels start no cone: the constraints bound them with
-# set_max_delay -ignore_clock_latency, so no view times them and flat timing
-# is their basis (doc/integration.rst, section 8.2). Nor does the top's
-# scan_mode, which each mode holds by case analysis.
+# model is written. The reset inputs of both levels start no cone: the
+# constraints bound them with set_max_delay -ignore_clock_latency, so no
+# view times them and flat timing is their basis (doc/integration.rst,
+# section 8.2). Nor does the top's scan_mode, which each mode holds by case
+# analysis.
 handoff_arcs = $(PYTHON_EXE) tests/handoff_arcs.py --netlist $(1) $(addprefix --lib ,$(2)) --report $(3) $(4)
 ARC_RESET_REASON := a reset input, bounded with set_max_delay -ignore_clock_latency and timed flat
 ARC_EXEMPT_meaux_rma := $(foreach port,rst_core_n rst_port_n rst_evt_n rst_ring_n,--exempt '$(port)=$(ARC_RESET_REASON)') \
@@ -334,8 +335,8 @@ handoff-arcs: $(foreach level,$(BLOCKS),$(HANDOFF)/$(level)/$(level).v) tests/ha
 # path from the inputs, a cell in no Liberty file, no instance, a
 # concatenation on a logic cell, FAx1 on a path from a reset input that is
 # not exempt, and FAx1 inside a block reached from the outer inputs, must
-# fail; FAx1 between registers alone, the same reset
-# case with the reset exempt or re-timed, and a plain netlist must pass.
+# fail; FAx1 between registers alone, the same reset case with the reset
+# exempt or re-timed, and a plain netlist must pass.
 ARC_FAULTS       := $(HANDOFF_CHECKS)/arc_fault
 ARC_FAULT_LIBS   := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
                       AO_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))
@@ -368,11 +369,9 @@ handoff-arcs-fault: tests/handoff_arcs.py $(wildcard $(ARC_CASES)/*.v)
 # Re-timing the FF view in an SS session must stop, since its entries then
 # fall below the writer's.
 RETIME_FAULTS    := $(HANDOFF_CHECKS)/retime_fault
-handoff-retime-fault: $(PORT_WORK)/rma_port_FF.lib flow/handoff/retime.tcl $(VIEW_SDC)
+handoff-retime-fault: $(PORT_WORK)/rma_port_FF.lib $(RETIME_SCRIPTS) $(VIEW_SDC)
 	@rm -rf $(RETIME_FAULTS) && mkdir -p $(RETIME_FAULTS)
-	@if $(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=SS RETIME_PINS='$(VIEW_RETIMED_PINS)' RETIME_FLAT=0 \
-	  RETIME_CLOCK_PIN=clk_port RETIME_CAPTURE_CLOCK=clk_port RETIME_VIEW=$< RETIME_OUT=$(RETIME_FAULTS)/rma_port_FF.lib \
-	  $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff/retime.tcl > $(RETIME_FAULTS)/retime.log 2>&1; then \
+	@if $(call port_retime,SS,$<,$(RETIME_FAULTS)/rma_port_FF.lib) > $(RETIME_FAULTS)/retime.log 2>&1; then \
 	  echo "missed: the FF view re-timed at SS"; exit 1; fi
 	@grep -q "re-timed .* against the written" $(RETIME_FAULTS)/retime.log || { echo "missed: no entry below the writer's"; exit 1; }
 	@echo "caught: the FF view re-timed at SS"
@@ -400,7 +399,7 @@ PROBE_PIN        ?= net_peer_up
 PROBE_ENDPOINT   ?=
 PROBE_TRANSITION ?= 20
 .PHONY: view-probe
-view-probe: $(PORT_LAYOUT) flow/handoff/view_probe.tcl $(VIEW_SDC)
+view-probe: $(PORT_LAYOUT) flow/handoff/view_probe.tcl flow/handoff/view_tables.tcl $(VIEW_SDC)
 	$(call layouts_present,$(call handoff_layouts,rma_port))
 	@rm -rf $(HANDOFF_CHECKS)/view_probe && mkdir -p $(HANDOFF_CHECKS)/view_probe
 	@$(call layout_env,rma_port) SDC=$(VIEW_SDC) VIEW_CORNER=SS PROBE_PIN=$(PROBE_PIN) \

@@ -19,7 +19,7 @@ class CheckError(Exception):
 # ---------------------------------------------------------------------------
 
 COMMENT = re.compile(r"/\*.*?\*/", re.S)
-# A group's opening, a closing brace, or one of the two attributes read here
+# A group's opening, a closing brace, or one of the attributes read here
 TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\})|\b(direction|related_pin|timing_type)\s*:\s*"?([^";]*?)"?\s*;')
 # Timing types of arcs that carry a signal through a cell; the others are
 # clock-to-output arcs, which start a path, or checks, which end one.
@@ -30,8 +30,7 @@ PIN_GROUPS = ("pin", "bus", "bundle")
 
 
 def read_liberty(path):
-    """{cell: {"outputs": set of pins, "buses": set of bus names,
-    "arcs": [(pin, related pin, timing type)]}}"""
+    """{cell: {"outputs": set of pins, "arcs": [(pin, related pin, timing type)]}}"""
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as stream:
         text = COMMENT.sub("", stream.read().replace("\\\n", " "))
@@ -44,9 +43,7 @@ def read_liberty(path):
             name = name.strip().strip('"')
             stack.append((group, name))
             if group == "cell":
-                cells[name] = {"outputs": set(), "buses": set(), "arcs": []}
-            elif group in ("bus", "bundle") and len(stack) > 1 and stack[-2][0] == "cell":
-                cells[stack[-2][1]]["buses"].add(name)
+                cells[name] = {"outputs": set(), "arcs": []}
             elif group == "timing":
                 arc = [next((n for g, n in reversed(stack) if g in PIN_GROUPS), None), [], "combinational"]
             continue

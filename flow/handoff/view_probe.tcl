@@ -38,39 +38,7 @@ set clock_port [get_ports clk_port]
 set_input_transition $transition [get_ports $pin]
 set_input_transition $transition $clock_port
 
-# Constraint in a path report: the data's delay from the pin to the D pin,
-# plus the setup time, less the clock's delay from the clock pin to the
-# register, with the capture edge at the clock's period
-proc timed_constraint {report pin endpoint} {
-  set lines [split [read [set channel [open $report]]][close $channel] \n]
-  set register [file dirname $endpoint]
-  set pin_at {}
-  set d_at {}
-  set clk_at {}
-  set setup {}
-  set edges {}
-  foreach line $lines {
-    set words [regexp -all -inline {\S+} $line]
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock clk_port \(rise edge\)} $line -> delay time]} {
-      lappend edges $time
-    } elseif {[lsearch -exact $words "$pin"] >= 0 && [lsearch -exact $words "(in)"] >= 0} {
-      set pin_at [lindex $words end-3]
-    } elseif {[lsearch -exact $words $endpoint] >= 0} {
-      set d_at [lindex $words end-3]
-    } elseif {[lsearch -exact $words $register/CLK] >= 0 && [llength $edges] == 2} {
-      set clk_at [lindex $words end-3]
-    } elseif {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+library setup time} $line -> delay]} {
-      set setup [expr {-$delay}]
-    }
-  }
-  foreach {name value} [list "pin arrival" $pin_at "D arrival" $d_at "clock at the register" $clk_at \
-                          "setup time" $setup "capture edge" [lindex $edges 1]] {
-    if {![string is double -strict $value]} {
-      error "$report: no $name read"
-    }
-  }
-  return [expr {($d_at - $pin_at) + $setup - ($clk_at - [lindex $edges 1])}]
-}
+source [file join [file dirname [file normalize [info script]]] view_tables.tcl]
 
 # The view's setup_rising rise_constraint of a pin at the table's point,
 # read from the Liberty file that write_timing_model wrote
@@ -90,11 +58,9 @@ proc view_constraint {file pin transition} {
     error "$file: the first setup_rising check on $pin is not taken against clk_port"
   }
   regexp {rise_constraint\((\w+)\)} [string range $text $table end] -> template
-  set template_at [string first "lu_table_template($template)" $text]
-  regexp {index_1\("([^"]+)"\)} [string range $text $template_at end] -> index_1
-  regexp {index_2\("([^"]+)"\)} [string range $text $template_at end] -> index_2
-  set row [lsearch -real [split $index_1 ,] $transition]
-  set column [lsearch -real [split $index_2 ,] $transition]
+  lassign [template_indices $text $template] first second
+  set row [lsearch -real [lindex $first 1] $transition]
+  set column [lsearch -real [lindex $second 1] $transition]
   if {$row < 0 || $column < 0} {
     error "$file: $transition ps is not a point of $template's index"
   }
@@ -123,7 +89,7 @@ foreach derates {constraints one} {
     -format full_clock_expanded -fields {slew cap input_pins} -digits 2 > $probe_dir/path_$derates.rpt
   set file $probe_dir/view_$derates.lib
   write_timing_model -library_name probe_$derates $file
-  set timed [timed_constraint $probe_dir/path_$derates.rpt $pin $probe_to]
+  set timed [check_constraint $probe_dir/path_$derates.rpt $pin setup]
   set view [view_constraint $file $pin $transition]
   puts [format "probe %s derates: %s rising to %s at %s ps, static timing %.2f ps, view %.2f ps, view optimistic by %.2f ps" \
           $derates $pin $probe_to $transition $timed $view [expr {$timed - $view}]]
