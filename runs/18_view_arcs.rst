@@ -209,7 +209,9 @@ handoff-arcs    not in the tree                         PASS at both levels
 The largest setup optimism of a judged row, views less flat, fell from
 5.64 ps to 0.85 ps at SS and from 4.59 ps to 1.37 ps at FF, in both modes.
 Hold stayed within -0.42 to 1.38 ps.
-``make handoff-check-fault`` then caught every case, the crossbar case
+At ``7e67fb4``, where the report and table readers moved into
+``flow/handoff/view_tables.tcl``, the same runs wrote the same six Liberty
+files and gave the same verdicts. ``make handoff-check-fault`` then caught every case, the crossbar case
 included, which runs 16 and 17 counted as missed because the
 ``net_peer_up`` rows failed beside its own. The lines are in
 ``runs/excerpts/handoff_check_run18.txt``.
@@ -227,7 +229,8 @@ although the RTL, bench, constraints and layout scripts are those of
 =========
 
 ``make signoff`` was not run again, since no layout, constraint or
-sign-off input changed. The views that the top's flow reads were not
+sign-off input changed. No picture of trial 2's top was taken before its
+build was stopped. The views that the top's flow reads were not
 re-timed (section 4). The arc check reads the SS Liberty files alone; a
 one-off reading of every corner's files found the same cells with arcs
 from an output to an output, FAx1 and HAxp5.
